@@ -32,3 +32,5 @@ include scripts/checks.mk
 include scripts/scan.mk
 include scripts/ci.mk
 include scripts/signoff.mk
+include scripts/bench_depth.mk
+include scripts/array_map.mk

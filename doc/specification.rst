@@ -284,34 +284,76 @@ The macro powers of 1.2 mW for each 128x64 and 0.8 mW for each 64x64 are estimat
 Floorplan
 ---------
 
-Slice
-~~~~~
+Slice floorplan
+~~~~~~~~~~~~~~~
 
-The slice is a rectangle at 54% starting utilization (cells and macros over the core area), with routing on M1 to M5.
-The four bitmap macros stand in two stacks of two in the western half.
+The slice is a rectangle at 54% starting utilization (cells and macros over the core area).
+The four bitmap macros stand in two stacks of two in the western half, half 0 of both banks in the west stack and half 1 in the east stack, so that each half of a W3 row is written into one stack only.
 The macros' pins are all on their west edge, so the west stack is mirrored (MY) and the two stacks face each other across a channel that holds the window unit.
-The two path table macros stand as one stack east of centre, pins facing west toward the lag unit.
-Picker and pull queue take the eastern third.
-Arrival pins are on the west edge, pull pins on the east edge, and ``cfg_``, ``stat_`` and ``scan_`` pins on the south edge.
-The power grid is M1 and M2 followpins with M5 straps, and its pins are the M5 straps, so M6 and M7 stay free above the slice for the top's buses.
+The two macros of the east stack stand 4.32 um apart, because some 270 wires run from the window channel to the lag unit and no horizontal layer crosses a macro.
+The two path table macros stand as one stack east of centre, pins facing west toward the lag unit, which lies between the two stacks.
+They stand about 8.1 um apart for the wires, clock nets among them, that pass between the picker and the pull queue.
+The slice has no fences, and the placer puts the picker in the rows below the lag unit and the path table stack, and the pull queue in the rows east of that stack and beside it.
+Arrival pins are on the west edge below the west stack, pull pins on the east edge, and the ``cfg_``, ``stat_`` and ``scan_`` pins with ``clk``, ``rst_n`` and ``scan_en`` on the south edge.
+Signals are routed on M2 to M5 and the clock tree on M4 and M5.
+The power grid is M1 and M2 followpins with M5 straps, VDD and VSS by turns every 5.4 um, and its pins are the M5 straps, so M6 and M7 stay free above the slice for the top's routing.
+The macros' M4 supply pins are joined to the M5 straps by one row of bar cuts.
 Macros stay in R0 or MY.
 
-Top
-~~~
+Top floorplan
+~~~~~~~~~~~~~
 
-The eight slices stand in two rows of four with channels of at most 10 um.
-The dispatcher strip is on the west edge, the merge and pacer strip on the east edge, and the register file strip along the south edge, in a rectangle near 2.2:1, wider than tall.
-The two row buses and the eight pull buses run on M6 over the slices.
-The vertical channels carry the skid stages and repeaters, and the channel between the rows also carries the configuration fan-out and status return of the north row.
-The row pitch is a whole multiple of 10.8 um, so that the top's M8 straps cross every slice at the same local heights, which puts 9.18 um between the rows and 8.10 um between the slices of a row.
-Signal routing is M1 to M7, with power straps on M8 and M9 dropped to the slices' M5 straps and the top's own rails.
+The eight slices stand in two rows of four, all in R0, with channels of at most 10 um.
+The dispatcher strip is on the west edge, the merge and pacer strip on the east edge, and the register file strip along the south edge, in a rectangle near 2.2:1, wider than tall, whose north row of slices meets the north edge of the core.
+Each arrival channel skid is fenced in the channel west of its slice, beside the slice's arrival pins, and each pull channel skid in the channel east of it, beside the pull pins.
+The dispatcher and the merge fill the edge strips between the two rows' skids.
+The row pitch is a whole multiple of 10.8 um, so that the top's M8 straps cross every slice at the same local heights.
+Signals are routed on M2 to M7 and the clock on M4 to M7, and only M6 and M7 are free over a slice.
+The router takes the row buses and the pull buses east along the channel between the rows on M2, M4 and M6, and over the slices on M6 and M7.
+The configuration broadcast runs from the register file strip along the south edge and then north over the south row on M7 to the north row's ``cfg_`` pins, which face the channel between the rows.
+The north row's status return leaves along that channel.
+Power straps on M8 and M9 are dropped to the slices' M5 straps and to the top's own M5 rails.
 
 Size
 ----
 
-The planned size is about 24,000 instances a slice and 16,000 at the top.
-``PULL_QUEUE_DEPTH`` is set within 16 to 40 at the first synthesis to bring the slice nearest 24,000.
-The figures measured at each synthesis are in the run records.
+A slice synthesizes to 18,867 instances at ``PULL_QUEUE_DEPTH`` 40, its six macros included, and the top to 13,080, each slice counted as one (run record "Slice synthesis and the pull queue depth", commit d08897b, and the run table in Runs, commit ddc6200).
+The first estimate was about 24,000 a slice and 16,000 at the top.
+Each step of eight queue entries adds about 800 instances, so 40, the end of the accepted range, is the depth nearest 24,000, and the slice stays about 5,100 instances short of it.
+No logic was added to reach the estimate.
+The top has no sizing parameter, and its count, that of its skids, merge, pacer and register file, lies within the first estimate's range of 10,000 to 16,000.
+
+The outlines and margins follow from these counts and from the floorplan rules above:
+
+============================  ==================  ==========================================================================
+item                          value               derivation
+============================  ==================  ==========================================================================
+slice cells                   2,898.4 um2         synthesized cells, each flip-flop at the size of its scan twin
+slice macros                  1,591.7 um2         4 x 8.36 x 33.6 um and 2 x 8.36 x 28.0 um
+slice core                    96.88 x 85.86 um    cells and macros divided by 0.54, shaped near 100:88, the height in double
+                                                  rows (0.54 um) and the width in sites (0.054 um)
+slice outline                 99.04 x 88.02 um    core and a 1.08 um margin on each side, 8,717 um2, inside the limit of
+                                                  8,540 to 8,850 um2
+window channel                29.44 um            the east stack at 28 um plus a macro width from the core's west edge,
+                                                  rounded up to the 5.4 um strap step
+rows below the bitmap stacks  18.65 and 14.33 um  west and east stack, at least 14 um so that the rows get taps
+lag unit rows                 18.64 um            the path table stack at least 15 um east of the east bitmap stack and
+                                                  east of 55% of the core width, on the strap step
+slice after routing           61%                 5,104 um2 of cells and macros in the core (run record "Third pass",
+                                                  commit 2b0cfde)
+column pitch                  107.136 um          slice width and 8 um, rounded up to the 0.432 um grid of the M4 and M5
+                                                  tracks and the sites, which leaves 8.10 um between the slices of a row
+row pitch                     97.2 um             slice height rounded up to whole 10.8 um strap pairs (nine), which
+                                                  leaves 9.18 um between the rows
+west strip                    10.15 um            10 um of core west of the slices, the slices' edge on the 0.432 um grid
+east strip                    20.03 um            20 um of core east of the slices, the core's edge on the site grid
+south strip                   18.36 um            die height for 2.2:1, less two slice heights, the row channel and the
+                                                  margin, rounded to double rows of 2.16 um
+top outline                   452.79 x 205.74 um  2.20:1, 93,157 um2, inside the limit of 95,000 um2
+slices in the top's core      76%                 8 x 8,717 um2 in 450.63 x 203.58 um
+============================  ==================  ==========================================================================
+
+The slices keep rows 1.08 um away, so 5.94 um of rows remain in each channel between the slices of a row and 7.02 um between the rows.
 
 Model checking
 --------------

@@ -84,6 +84,8 @@ OP_STREAM_MARK = 0x1D
 OP_STREAM_CHECK = 0x1E
 OP_AXI_ACCEPTED = 0x1F
 OP_CORE_PULSE = 0x20
+OP_FILL = 0x21
+OP_DRAIN = 0x22
 
 PULL_HIGH = 0
 PULL_RANDOM = 1
@@ -1818,6 +1820,29 @@ def build_axi_reset():
     return case
 
 
+def build_drain():
+    case = Case("drain", 1013)
+    rng = case.rng
+    case.wait_ready()
+    k = 3
+    senders = [Sender(s, random_start(rng)) for s in rng.sample(sources_of(k), 8)]
+
+    # in-order arrivals only, so that every arrival gives a pull
+    for _ in range(1300):
+        case.send(rng.choice(senders), rng.randrange(ENTROPIES), spread=(100,))
+
+    # fill with pull_ready low, then drain and hold one arrival and one pull per cycle
+    case.pull_mode(PULL_LOW)
+    case.release()
+    case.op(OP_FILL, 32)
+    case.op(OP_DRAIN)
+    case.op(OP_MEASURE, 1000)
+    case.quiet()
+    case.check_slice_words(slices=[k], words=range(4))
+    case.end()
+    return case
+
+
 BUILDERS = (
     build_workload,
     build_latency,
@@ -1831,6 +1856,7 @@ BUILDERS = (
     build_diag_traffic,
     build_core_reset,
     build_axi_reset,
+    build_drain,
 )
 
 

@@ -25,4 +25,5 @@ ci-flow:
 
 ci-checks:
 	$(MAKE) --no-print-directory four-state
+	$(MAKE) --no-print-directory bench-depth
 	$(MAKE) --no-print-directory check-bad-inputs

@@ -13,6 +13,9 @@ module rps_tb;
     localparam int SLICE_READ_CYCLES = 8;
     localparam int READMIT_LEAD = 20;
     localparam int READMIT_LATE = 8;
+    localparam int BUILT_QUEUE_DEPTH = 40;
+    // two entries in each of the four skids after the pull queue and the four ahead of admission
+    localparam int PATH_SKID_ENTRIES = 16;
 
     // script operations, numbered as in the reference model
     localparam logic [7:0] OP_END = 8'h00;
@@ -48,6 +51,8 @@ module rps_tb;
     localparam logic [7:0] OP_STREAM_CHECK = 8'h1E;
     localparam logic [7:0] OP_AXI_ACCEPTED = 8'h1F;
     localparam logic [7:0] OP_CORE_PULSE = 8'h20;
+    localparam logic [7:0] OP_FILL = 8'h21;
+    localparam logic [7:0] OP_DRAIN = 8'h22;
 
     localparam logic [11:0] READMIT_INTERVAL = 12'h014;
     localparam logic [11:0] STATUS = 12'h018;
@@ -133,6 +138,7 @@ module rps_tb;
     string        test_name;
     bit started = 0;
     real          period_ns;
+    int           pull_queue_depth;
     logic [115:0] arrival_table [0:ARRIVAL_DEPTH];
     logic [127:0] script_table [0:SCRIPT_DEPTH];
     int           arrival_count;
@@ -426,6 +432,8 @@ module rps_tb;
         period_ns = 1.25;
         test_name = "";
         void'($value$plusargs("period_ns=%f", period_ns));
+        pull_queue_depth = BUILT_QUEUE_DEPTH;
+        void'($value$plusargs("pull_queue_depth=%d", pull_queue_depth));
         if (!$value$plusargs("test=%s", test_name)) begin
             $display("BENCH FAIL no +test=NAME given");
             $finish;
@@ -727,6 +735,17 @@ module rps_tb;
             end
         end
         return 1;
+    endfunction
+
+    function automatic int pulls_owed;
+        int owed;
+        owed = 0;
+        for (int k = 0; k < 8; k++) begin
+            for (int j = slice_next[k]; j < slice_total[k] && slice_pulls[k][j] < arrival_next; j++) begin
+                owed++;
+            end
+        end
+        return owed;
     endfunction
 
     task automatic skip_to_arrival(input int index);
@@ -1068,6 +1087,8 @@ module rps_tb;
                 OP_STREAM_CHECK: stream_check();
                 OP_AXI_ACCEPTED: axi_accepted(int'(a));
                 OP_CORE_PULSE: core_pulse(int'(a), int'(b), int'(c));
+                OP_FILL: fill_figure(int'(a));
+                OP_DRAIN: drain_figure();
                 default: fail($sformatf("unknown script operation %02h at step %0d", op, pc - 1));
             endcase
             note_progress();
@@ -1255,6 +1276,49 @@ module rps_tb;
         $display("FIGURE pulls_per_kcycle %0d", pulls * 1000 / window);
         if (arrivals != window || pulls != window) begin
             fail($sformatf("%0d arrivals and %0d pulls in %0d cycles with pull_ready high", arrivals, pulls, window));
+        end
+    endtask
+
+    // counted from the step until an offered arrival has been refused for the given number of cycles
+    task automatic fill_figure(input int cycles);
+        int start;
+        int taken;
+        start = accepted_total;
+        while (refused_streak < cycles) begin
+            if (arrival_next >= arrival_limit) begin
+                fail("every released arrival was taken without arr_ready falling");
+            end
+            next_tick();
+        end
+        taken = accepted_total - start;
+        $display("FIGURE arrivals_before_stall %0d", taken);
+        if (taken != pull_queue_depth + PATH_SKID_ENTRIES) begin
+            fail($sformatf("%0d arrivals taken before arr_ready fell, expected %0d at PULL_QUEUE_DEPTH %0d", taken,
+                pull_queue_depth + PATH_SKID_ENTRIES, pull_queue_depth));
+        end
+    endtask
+
+    // pull_ready rises at this drive point, so the first pull of the backlog leaves on the next edge
+    task automatic drain_figure;
+        int backlog;
+        int start_edge;
+        int target;
+        int cycles;
+        backlog = pulls_owed();
+        if (backlog == 0) begin
+            fail("no pulls waiting when pull_ready rose");
+        end
+        start_edge = edge_index;
+        target = pulls_total + backlog;
+        pull_mode = 0;
+        while (pulls_total < target) begin
+            next_tick();
+        end
+        cycles = edge_index - start_edge;
+        $display("NOTE backlog of %0d pulls left in %0d cycles after pull_ready rose", backlog, cycles);
+        $display("FIGURE drain_pulls_per_kcycle %0d", backlog * 1000 / cycles);
+        if (cycles != backlog) begin
+            fail($sformatf("backlog of %0d pulls took %0d cycles with pull_ready high", backlog, cycles));
         end
     endtask
 
