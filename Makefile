@@ -34,3 +34,4 @@ include scripts/ci.mk
 include scripts/signoff.mk
 include scripts/bench_depth.mk
 include scripts/array_map.mk
+include scripts/handoff.mk

@@ -1,0 +1,24 @@
+# settings that ORFS resolved for the level, with paths from the repository's root
+set vars_file [open $::env(HANDOFF_VARS)]
+foreach line [split [read $vars_file] \n] {
+    if {[regexp {^(\w+): (.*)$} $line -> name value]} {
+        set flow($name) [string trim $value]
+    }
+}
+close $vars_file
+
+# a view that the tools read with a warning is not handed off
+proc fail_on_messages {context script} {
+    sta::redirect_string_begin
+    set status [catch {uplevel 1 $script} result]
+    set messages [sta::redirect_string_end]
+    puts -nonewline $messages
+    if {$status} {
+        puts "FAIL: $context: $result"
+        exit 1
+    }
+    if {[regexp -line -nocase {^\[?(warning|error).*$} $messages message]} {
+        puts "FAIL: $context: $message"
+        exit 1
+    }
+}
