@@ -88,6 +88,48 @@ estimate_parasitics -placement
 # upper nets lower, and one that spanned 165 by 136 um read 413 ps of slew at SS on global-route
 # parasitics, so long clock nets are split
 repair_clock_nets -max_wire_length 100
+
+# a register or clock gate that the builder hung on an upper net far from its driver gets a buffer of its
+# own beside it, since the routed wire to slice_rst_n[5], 86 um from its driver, read 75 ps of slew at
+# its clock pin at TT against 43 ps on the estimate. The balancing below counts the buffer's delay
+set clock_reach 40.0
+set far_sinks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] || [$master isBlock]
+            || !([$master isSequential] || [string match ICG* [$master getName]])} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $clock_reach} {
+            lappend far_sinks [list $iterm $x $y]
+        }
+    }
+}
+set far_count 0
+foreach sink $far_sinks {
+    lassign $sink iterm x y
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list [microns $x] [microns $y]] \
+        -buffer_name clk_near_$far_count -net_name clk_near_net_$far_count
+    [$block findNet clk_near_net_$far_count] setSigType CLOCK
+    incr far_count
+}
+puts "cts: $far_count clock pins farther than $clock_reach um from their driver took a buffer beside them"
 join_fences
 detailed_placement -max_displacement {55 55}
 estimate_parasitics -placement

@@ -76,52 +76,37 @@ proc clock_cells {} {
     return $cells
 }
 
-# removes the wires of the signal nets, clock nets aside, on every standard cell within reach (um) of the boxes
-proc signal_wires_beside {boxes reach} {
-    set dbu [$::block getDbUnitsPerMicron]
-    set reach [expr {round($reach * $dbu)}]
-    set bin [expr {20 * $dbu}]
-    set span [expr {$reach + 10 * $dbu}]
-    set grid [dict create]
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        for {set bx [expr {($x0 - $span) / $bin}]} {$bx <= ($x1 + $span) / $bin} {incr bx} {
-            for {set by [expr {($y0 - $span) / $bin}]} {$by <= ($y1 + $span) / $bin} {incr by} {
-                dict lappend grid $bx,$by $box
-            }
+# the router can stop with DRT-1231 (a pin without an access point) on a net that the round did not touch
+# (the scan-enable pin of g_lane[2].u_merge_skid.spare_data[1] in every attempt, with the wires of 8,600
+# nets within 10 um of the changed cells removed). Each attempt is a session of its own on the globally
+# routed database, since a route again in the stopped session ended with 535 shorts and spacing faults that
+# no iteration mended. The second attempt removes the wires of the instances that the router named too, and
+# the third those of every signal net, with the guides kept
+proc route_round {grt_odb routed_odb drc_report round} {
+    set named {}
+    foreach attempt {1 2 3} {
+        set unroute [expr {$attempt == 1 ? "" : ($attempt == 2 ? $named : "all")}]
+        set log $::stem.route$attempt.log
+        set status [catch {exec env STAGE_INPUT=$grt_odb STAGE_OUTPUT=$routed_odb ECO_UNROUTE=$unroute \
+            ECO_DRC_REPORT=$drc_report openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+            [file join $::script_dir eco_route.tcl] > $log 2>@1} message]
+        set file [open $log]
+        set text [read $file]
+        close $file
+        foreach line [regexp -all -inline -line {^eco route: .*$} $text] {
+            puts $line
         }
+        if {!$status && [file exists $routed_odb]} {
+            puts "eco: round $round routed in attempt $attempt"
+            return
+        }
+        if {![regexp {\[ERROR DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> name]} {
+            error "detailed routing stopped in attempt $attempt, see $log"
+        }
+        lappend named $name
+        puts "eco: round $round: detailed routing stopped with DRT-1231 on $name in attempt $attempt"
     }
-    set removed 0
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set key [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]
-        if {![dict exists $grid $key]} {
-            continue
-        }
-        set near 0
-        foreach other [dict get $grid $key] {
-            lassign $other x0 y0 x1 y1
-            if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach
-                && [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
-                set near 1
-                break
-            }
-        }
-        if {!$near} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr removed
-            }
-        }
-    }
-    return $removed
+    error "detailed routing stopped with DRT-1231 in every attempt"
 }
 
 # one round of repair in place: the resizer's changed nets take their parasitics from an incremental global
@@ -190,7 +175,6 @@ proc repair_round {round} {
     # the nets of each new, resized or moved cell lose their wires and are routed again
     set changed 0
     set moved 0
-    set changed_boxes {}
     foreach inst [$::block getInsts] {
         set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
         if {[dict exists $before $inst]} {
@@ -199,8 +183,6 @@ proc repair_round {round} {
             }
             incr moved
         }
-        set box [$inst getBBox]
-        lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -215,36 +197,9 @@ proc repair_round {round} {
     set drc_report $::reports/5_eco_${::tag}_${round}_drc.rpt
     global_route -end_incremental -congestion_report_file $::reports/5_eco_${::tag}_${round}_congestion.rpt
 
-    # access points for every pin again, as at the route stage, since the router's own ones for the cells
-    # beside the new buffers left a register's scan-enable pin without one (DRT-1231)
-    pin_access
-    # where the router finds a pin without an access point (DRT-1231), the signal nets of the cells near
-    # the change lose their wires too, and it routes once more. Clock nets keep their wires
-    if {[catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} message]} {
-        set beside [signal_wires_beside $changed_boxes 10.0]
-        puts "eco: round $round: detailed routing stopped ($message), and routes again with $beside more signal\
-            wires removed within 10 um of the changed cells"
-        detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
-    }
-    set drc_file [open $drc_report]
-    set violations [regexp -all {violation type:} [read $drc_file]]
-    close $drc_file
-    puts "eco: round $round: $violations violations after detailed routing"
-    if {$violations} {
-        write_db ${::stem}_failed.odb
-        error "eco: $violations violations remain, in $drc_report"
-    }
-
-    # fill and supplies
-    set fillers {}
-    foreach master $::flow(FILL_CELLS) {
-        if {[string match FILLER* $master]} {
-            lappend fillers $master
-        }
-    }
-    filler_placement $fillers
-    check_placement -verbose
-    global_connect
+    write_db ${::stem}_round${round}_grt.odb
+    route_round ${::stem}_round${round}_grt.odb ${::stem}_round$round.odb $drc_report $round
+    file delete ${::stem}_round${round}_grt.odb
 }
 
 report_round $reports/5_eco_${tag}_before.rpt
@@ -271,8 +226,6 @@ if {![count_misses]} {
             puts "eco: round $round stopped ($message), and the one before it stands"
             break
         }
-        write_db ${stem}_round$round.odb
-        remove_fillers
         extract ${stem}_round$round.odb
         report_round $reports/5_eco_${tag}_${round}_after.rpt
         set misses [count_misses]

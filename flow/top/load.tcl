@@ -151,8 +151,28 @@ proc fence_of_loads {net inst} {
     return [expr {$group eq "" ? "NULL" : $group}]
 }
 
+# the fence whose region holds the cell's origin, or NULL. A repair buffer that stands in a fence whose
+# cells it does not drive alone joins that fence where it stands: left out, the legalizer moved such
+# buffers up to 50 um out of the fence, and the slew that they had repaired came back
+proc fence_at {inst} {
+    lassign [$inst getLocation] x y
+    foreach group [$::block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                return $group
+            }
+        }
+    }
+    return NULL
+}
+
 proc join_fences {} {
     set count 0
+    set outside 0
     set far [dict create]
     set joined 1
     while {$joined} {
@@ -170,11 +190,14 @@ proc join_fences {} {
                 }
             }
             set groups [lsort -unique $groups]
-            if {[llength $groups] != 1 || [lindex $groups 0] eq "NULL"} {
-                continue
-            }
             set group [lindex $groups 0]
-            if {[fence_distance $inst $group] > $::fence_reach} {
+            if {[llength $groups] != 1 || $group eq "NULL" || [fence_distance $inst $group] > $::fence_reach} {
+                set group [fence_at $inst]
+            }
+            if {$group eq "NULL"} {
+                if {[lindex $groups 0] ne "NULL" && [llength $groups] == 1} {
+                    incr outside
+                }
                 dict set far $inst 1
                 continue
             }
@@ -183,8 +206,8 @@ proc join_fences {} {
             set joined 1
         }
     }
-    puts "fences: $count new cells joined the fences of their loads, [dict size $far] left outside as\
-        farther than $::fence_reach um"
+    puts "fences: $count new cells joined the fences of their loads or the one they stand in, $outside stay\
+        outside the fence of their loads, farther than $::fence_reach um"
 }
 
 # hold repair takes the slices' clock-to-output arcs 3% faster than the constraints' early derate does,

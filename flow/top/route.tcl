@@ -18,14 +18,24 @@ sta::redirect_file_end
 # hold is left to the sessions of one corner after the tree, and to an ECO on the routed database
 # the scan enable's case analysis is lifted here too, or the resizer leaves its tree as the placement's
 # estimate left it. The margin covers the coupling that extraction adds to the router's estimate
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-join_fences
-detailed_placement -max_displacement {55 55}
-global_route -end_incremental -congestion_report_file $reports/5_route_congestion_design.rpt
-estimate_parasitics -global_routing
+# the repair runs again while misses remain, up to three passes, because the legalizer moves the repeaters
+# that it sets over the slices to the nearest rows, up to 50 um along their wires (11 misses after the first
+# pass, 1 after the second and none after the third on the tree stage's database of 5ca8f78)
+foreach pass {1 2 3} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 20 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    global_route -start_incremental
+    join_fences
+    detailed_placement -max_displacement {55 55}
+    global_route -end_incremental -congestion_report_file $reports/5_route_congestion_design_$pass.rpt
+    estimate_parasitics -global_routing
+    set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "route: $misses pins over slew or capacitance after design repair pass $pass"
+    if {!$misses} {
+        break
+    }
+}
 
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 85 -verbose
 global_route -start_incremental
