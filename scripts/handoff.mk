@@ -25,7 +25,7 @@ HANDOFF_RESULTS := ^(FAIL|gds|abstract|spef|liberty|layout|netlist|parasitics|co
 
 HANDOFF_INPUTS = $(HANDOFF_SLICE_ODB) $(HANDOFF_SLICE_GDS) $(HANDOFF_SLICE_VARS) \
 	$(HANDOFF_TOP_ODB) $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_VARS) \
-	$(foreach role,slow typical fast,$(HANDOFF_SLICE_VIEWS)/rps_slice_$(role).lib) \
+	$(HANDOFF_SLICE_VIEWS)/rps_slice.lef $(foreach role,slow typical fast,$(HANDOFF_SLICE_VIEWS)/rps_slice_$(role).lib) \
 	$(foreach level,rps_slice rps_top,$(foreach mode,func shift,$(HANDOFF_CONSTRAINTS)/$(level).$(mode).sdc))
 
 # level, SLICE or TOP, and the folder of the views when not HANDOFF_DIR
@@ -73,6 +73,23 @@ $(call handoff_session,$(1).$(3).sdc,$(call handoff_level,$(1),$(2)) HANDOFF_COR
 	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(3).sdc \
 	$(HANDOFF_STA) scripts/handoff/check_netlist.tcl)
 endef
+
+# constraints of a mode at a corner without the sign-off script, written by the timer from the signed-off
+# constraints and read back alone, with the slice's abstract and view of the corner for the top
+define handoff_standalone
+$(call handoff_session,$(1).$(3).$(4).write,$(call handoff_level,$(1),$(2)) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
+	HANDOFF_FIGURES=$(HANDOFF_WORK)/$(1).$(3).$(4).figures HANDOFF_SLICE_LEF=$(HANDOFF_SLICE_VIEWS)/rps_slice.lef \
+	HANDOFF_SLICE_LIB=$(HANDOFF_SLICE_VIEWS)/rps_slice_$(handoff_role_$(4)).lib \
+	$(HANDOFF_OPENROAD) scripts/handoff/standalone_sdc.tcl)
+endef
+
+define handoff_standalone_check
+$(call handoff_session,$(1).$(3).$(4).read,$(call handoff_level,$(1),$(2)) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
+	HANDOFF_FIGURES=$(HANDOFF_WORK)/$(1).$(3).$(4).figures $(HANDOFF_STA) scripts/handoff/check_sdc.tcl)
+endef
+
+handoff_each_standalone = $(foreach mode,func shift,$(foreach corner,SS TT FF,\
+	$(call $(1),rps_slice,SLICE,$(mode),$(corner))$(call $(1),rps_top,TOP,$(mode),$(corner))))
 
 # constraints of a timing view keep their clock and lose every port driver, load and forwarded clock
 handoff_views_check = { grep -q '^create_clock ' $(1) && \
@@ -141,6 +158,9 @@ handoff:
 		HANDOFF_SLICE_LIB=$(HANDOFF_SLICE_VIEWS)/rps_slice_$(handoff_role_$(corner)).lib \
 		$(HANDOFF_OPENROAD) scripts/handoff/liberty.tcl))
 
+# stand-alone constraints
+	$(call handoff_each_standalone,handoff_standalone)
+
 # read-back of every view
 	$(call handoff_session,rps_slice.layout,$(HANDOFF_PYTHON) scripts/handoff/check_layout.py rps_slice \
 		$(HANDOFF_DIR)/rps_slice/rps_slice.gds $(HANDOFF_DIR)/rps_slice/rps_slice.lef $(HANDOFF_SLICE_VARS))
@@ -153,6 +173,7 @@ handoff:
 	$(call handoff_session,rps_top.netlist,$(call handoff_level,rps_top,TOP) HANDOFF_CORNERS="SS TT FF" \
 		HANDOFF_NETLIST=$(HANDOFF_DIR)/rps_top/rps_top.v $(HANDOFF_STA) scripts/handoff/check_netlist.tcl)
 	$(foreach mode,func shift,$(call handoff_constraints,rps_slice,SLICE,$(mode))$(call handoff_constraints,rps_top,TOP,$(mode)))
+	$(call handoff_each_standalone,handoff_standalone_check)
 
 	@cd $(HANDOFF_DIR) && sha256sum rps_slice/* rps_top/* > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF_DIR)/rps_slice $(HANDOFF_DIR)/rps_top | grep -c '\.') views in $(HANDOFF_DIR)," \
@@ -189,9 +210,12 @@ endef
 
 handoff_bad_slice = $(call handoff_level,rps_slice,SLICE,$(HANDOFF_BAD)/$(1)) \
 	HANDOFF_NETLIST=$(HANDOFF_BAD)/$(1)/rps_slice/rps_slice.v
+handoff_bad_standalone = $(call handoff_level,rps_slice,SLICE,$(HANDOFF_BAD)/$(1)) HANDOFF_MODE=func HANDOFF_CORNER=SS \
+	HANDOFF_FIGURES=$(HANDOFF_WORK)/rps_slice.func.SS.figures $(HANDOFF_STA) scripts/handoff/check_sdc.tcl
 
 handoff-bad:
-	@for file in $(HANDOFF_GOOD)/rps_slice.lef $(HANDOFF_DIR)/rps_top/rps_top.gds; do \
+	@for file in $(HANDOFF_GOOD)/rps_slice.lef $(HANDOFF_GOOD)/rps_slice.func.SS.sdc $(HANDOFF_WORK)/rps_slice.func.SS.figures \
+		$(HANDOFF_DIR)/rps_top/rps_top.gds; do \
 		test -r $$file || { echo "handoff-bad: $$file is missing, which make handoff writes" >&2; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_BAD)
@@ -235,6 +259,17 @@ handoff-bad:
 	$(call handoff_bad_views,sdc_port,rps_slice.func.sdc,sed '$$a set_input_delay -clock clk 0 [get_ports arr_spare]' $(HANDOFF_GOOD)/rps_slice.func.sdc,1)
 	$(call handoff_rejection,sdc_port,$(call handoff_bad_slice,sdc_port) HANDOFF_CORNERS=SS \
 		HANDOFF_SDC=$(HANDOFF_BAD)/sdc_port/rps_slice/rps_slice.func.sdc $(HANDOFF_STA) scripts/handoff/check_netlist.tcl,arr_spare)
+
+# stand-alone constraints that source the sign-off script, name a missing port, or lose the register clock
+# pin that their budgets count from
+	$(call handoff_bad_views,standalone_source,rps_slice.func.SS.sdc,sed '$$a source /opt/signoff/sdc.tcl' $(HANDOFF_GOOD)/rps_slice.func.SS.sdc,1)
+	$(call handoff_rejection,standalone_source,$(call handoff_bad_standalone,standalone_source),sources a file)
+	$(call handoff_bad_views,standalone_port,rps_slice.func.SS.sdc,sed '$$a set_input_delay -clock clk 0 [get_ports arr_spare]' \
+		$(HANDOFF_GOOD)/rps_slice.func.SS.sdc,1)
+	$(call handoff_rejection,standalone_port,$(call handoff_bad_standalone,standalone_port),arr_spare)
+	$(call handoff_bad_views,standalone_reference,rps_slice.func.SS.sdc,sed 's/ -reference_pin \[get_pins {[^}]*}\]//' \
+		$(HANDOFF_GOOD)/rps_slice.func.SS.sdc)
+	$(call handoff_rejection,standalone_reference,$(call handoff_bad_standalone,standalone_reference),differs from rps_slice.func.sdc)
 
 # a slice's layout that is not the one in the top's GDS, and a top whose slice cell is empty, which is filled
 	@mkdir -p $(HANDOFF_BAD)/gds

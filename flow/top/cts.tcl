@@ -126,7 +126,6 @@ foreach sink $far_sinks {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list [microns $x] [microns $y]] \
         -buffer_name clk_near_$far_count -net_name clk_near_net_$far_count
-    [$block findNet clk_near_net_$far_count] setSigType CLOCK
     incr far_count
 }
 puts "cts: $far_count clock pins farther than $clock_reach um from their driver took a buffer beside them"

@@ -22,3 +22,22 @@ proc fail_on_messages {context script} {
         exit 1
     }
 }
+
+# worst setup and hold slack in ps, over every path and over the port paths alone
+proc timing_figures {} {
+    set figures {}
+    foreach {check side} {setup max hold min} {
+        dict set figures $check [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+        foreach {ports paths} [list inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]] {
+            set worst none
+            foreach path [find_timing_paths -path_delay $side {*}$paths] {
+                set slack [get_property $path slack]
+                if {$worst eq "none" || $slack < $worst} {
+                    set worst [format %.2f $slack]
+                }
+            }
+            dict set figures "$check $ports" $worst
+        }
+    }
+    return $figures
+}
