@@ -320,36 +320,119 @@ outlines, pins, DRC and LVS                            no, but the macros have n
 Hand-off files
 --------------
 
-``make handoff`` writes the hand-off files into ``build/handoff`` (``HANDOFF_DIR``), one folder for each level, from the final databases that ``make signoff`` built, and ``make array-map`` writes the array map into ``array_map`` in the same folder.
-Each file is named after its level, with the corner in the name of the Liberty and SPEF files (``rps_top/rps_top.SS.lib``, for example).
-None of them is committed.
+``make handoff`` writes the hand-off files of both levels into ``build/handoff`` (``HANDOFF_DIR``) and then reads every file back.
+It takes the final databases and layouts that ``make signoff`` built and the parasitics of the last sign-off run, and it builds no stage of the flow.
+``make array-map`` writes the array map into ``array_map`` in the same folder, as the array map document describes.
+None of these files is committed.
 
-========================================  ===============  ============================================================================
-file                                      folder           content
-========================================  ===============  ============================================================================
-GDS, ``rps_top``                          ``rps_top``      the routed top with the eight slices' layout merged
-GDS, ``rps_slice``                        ``rps_slice``    the routed slice
-LEF abstract, ``rps_top``                 ``rps_top``      outline, signal pins on M4 and M5, supply pins on the M9 straps, obstructions
-LEF abstract, ``rps_slice``               ``rps_slice``    outline, signal pins on M4 and M5, supply pins on the M5 straps, obstructions
-                                                           over M1 to M5
-Liberty at SS, TT and FF, both levels     both             timing models written by ``write_timing_model``, one corner to a session,
-                                                           from constraints without port drivers or loads, the top's with the slice's
-                                                           own views at the same corner
-Verilog netlists, both levels             both             final netlists, the top with ``rps_slice`` as a cell and the slice with the
-                                                           macros as cells
-SPEF at SS, TT and FF, both levels        both             parasitics as sign-off extracted them, or from the flow's own extraction at
-                                                           a corner that sign-off did not write
-SDC, ``func`` and ``shift``, both levels  both             the constraints that sign-off read
-array-to-macro map                        ``array_map``    each logical array of every slice, with its macro instances, address bits,
-                                                           bank select and data bit positions, as a table, CSV and JSON
-========================================  ===============  ============================================================================
+Each level has a folder of its own name, ``rps_slice`` or ``rps_top``, and every file in it begins with the level's name (``LEVEL`` below).
 
-Liberty views are written without port drivers or loads because ``write_timing_model`` counts both into every arc, on top of the slew and load that the user then gives, which made the slice's fast clock-to-output about 7 ps late.
-Each view is written with its corner alone, since with several corners loaded every view takes the slow corner's clock-to-output.
-The array map is derived from the final netlists and laid out as the array map document gives it.
+===================================  ==================================================================================
+file                                 content
+===================================  ==================================================================================
+``LEVEL.gds``                        routed layout, the top's with the slices' layout in its ``rps_slice`` cell
+``LEVEL.lef``                        abstract with the outline, signal pins on M4 and M5, supply pins on M5 (slice)
+                                     or M9 (top), and obstructions
+``LEVEL.v``                          final netlist without fill, decap and tap cells, the top's with ``rps_slice`` as
+                                     a cell and the slice's with the macros as cells
+``LEVEL.SS.spef``, ``TT``, ``FF``    parasitics of the final layout
+``LEVEL.SS.lib``, ``TT``, ``FF``     timing model of functional mode, in the library ``LEVEL_SS``, ``LEVEL_TT`` or
+                                     ``LEVEL_FF``
+``LEVEL.func.sdc``, ``shift``        constraints of each mode as signed off, which source the sign-off script
+``LEVEL.MODE.CORNER.sdc``            stand-alone constraints of each mode at each corner, six for each level
+                                     (``rps_top.func.SS.sdc``, for example)
+===================================  ==================================================================================
 
-Three points need care when the files are used outside this project:
+Beside the two folders, ``sources.txt`` gives the commit and the origin of each SPEF file, ``SHA256SUMS`` the checksum of every file in both folders, and ``logs`` the log of each session.
 
-* The SRAM macros are references to ``fakeregfile_128x64`` and ``fakeregfile_64x64`` without geometry, because the kit gives them as abstracts only, so the chip must merge its own memory layout before DRC and LVS.
-* The SDCs take the mean register clock arrival from the sign-off command's own procedure (``at_mean_arrival``), which they source, so a tool without it needs that latency set on the port budgets in its place.
-* The timing figures behind every view rest on the macros' typical views, as above.
+Layout
+~~~~~~
+
+The top's final stage streams each slice's layout into the top's GDS, so ``rps_top.gds`` is copied as it was signed off.
+Its ``rps_slice`` cell must equal ``rps_slice.gds`` shape for shape, and a ``rps_slice`` cell that was streamed empty is filled from the slice's GDS.
+The SRAM macros stand in both GDS files as empty cells named ``fakeregfile_128x64`` and ``fakeregfile_64x64``, because the kit gives them as LEF abstracts only.
+The chip must merge its own memory layout into these cells before DRC and LVS.
+
+Parasitics
+~~~~~~~~~~
+
+Each SPEF file is a copy of the parasitics that the sign-off run extracted from the final layout, and ``sources.txt`` names the file that it was copied from.
+A corner for which sign-off wrote no parasitics is extracted instead with the platform's rules, as the level's final stage extracts, and ``sources.txt`` says so.
+The three SPEF files of a level have the same content, because the kit has one set of extraction rules.
+The top's files hold the top's own nets, and the nets inside the slices are in the slice's files.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view is written by ``write_timing_model`` in a session with its corner alone, since with several corners loaded every view takes the slow corner's clock-to-output.
+The top's views are written with the slice's own view of the same corner.
+The views model functional mode only.
+
+The views are written from the functional constraints without port drivers or loads, because ``write_timing_model`` counts both into every arc, on top of the slew and load that the user then gives, which made the slice's fast clock-to-output about 7 ps late.
+
+The top's views also leave out ``axi_clk``, ``axi_clk_out`` and the AXI4-Lite budgets that count from ``axi_clk_out``.
+The model relates its checks only to clocks on the cell's ports, so with the generated clocks defined the registers on ``axi_clk`` would have no arcs and ``axi_clk_out`` would have an arc to itself.
+Timed on ``clk`` through the clock gate instead, every AXI4-Lite port has its arcs to the rising edge of ``clk``, and ``axi_clk_out`` has an arc from each edge of ``clk``.
+A setup check on these arcs ends at the next edge of ``clk``, 1.25 ns after the launch, where the register file captures at the next edge of ``axi_clk``, 2.5 ns after it.
+The AXI4-Lite port is therefore timed pessimistically on the views.
+
+An arc whose path passes an SRAM macro rests on the macro's typical-only view and is an estimate (Figures on typical-only SRAM views).
+For each slice view, ``make handoff`` traces every port to and from the macros and prints the ports whose arcs pass one.
+In the final netlists there are none, because no input of the slice reaches a macro and no macro reaches an output, and the top's only port paths through a slice are its scan chains.
+The views are therefore not estimates on account of the macros, while the slack figures inside the slice are.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's constraints are handed off in two forms:
+
+=============================  =====================================================================================
+file                           use
+=============================  =====================================================================================
+``LEVEL.MODE.sdc``             sign-off of the level, and timing of any layout of it, in a tool with the sign-off
+                               script
+``LEVEL.MODE.CORNER.sdc``      timing of this layout at one corner in any tool, such as the chip's own timing
+=============================  =====================================================================================
+
+A chip that times the block by its Liberty views needs neither, since the views carry the block's own arcs.
+
+The signed-off constraints source the sign-off script (``/opt/signoff/sdc.tcl``) and take the reference of every port budget from its procedure ``at_mean_arrival``.
+Once the clock tree is built, which the reading session declares by setting the Tcl variable ``clock_tree_built`` to 1, the procedure propagates the clocks, measures the mean clock arrival at the level's registers with the macros' clock pins left out, and returns the register clock pin nearest that mean as the budgets' ``-reference_pin``.
+Before the tree the budgets count from ``clk`` itself.
+These files therefore follow any layout, but a tool without the script cannot read them.
+
+A stand-alone file is written by ``write_sdc`` in an OpenROAD session of one mode and corner.
+The session reads the level's hand-off netlist, the corner's Liberty files of the cells and macros, for the top also the slice's abstract and view of that corner, and the corner's SPEF file, and then the signed-off constraints with ``clock_tree_built`` set.
+Every value in the written file is resolved, the clocks are propagated, and each budget counts from the register clock pin that the procedure chose at that corner, named with ``-reference_pin``.
+The file needs no post-processing, as it has no ``source`` line and no call of the sign-off script.
+Its reference pins hold for this netlist and clock tree only, and the stand-alone files must be written again after an ECO.
+
+Times are in ps and loads in fF in both forms, the units of the kit's Liberty files, and the stand-alone files have no ``set_units`` line.
+The top's functional files set the OpenSTA variable ``sta_preset_clear_arcs_enabled``, so that the assertion of each reset is timed through the preset and clear pins of its synchronizer.
+Another tool needs its own setting for these arcs.
+
+Read-back
+~~~~~~~~~
+
+Each file is read back in a session of its own, and ``make handoff`` fails on any finding.
+
+==========================  ==================================================================================
+files                       read-back
+==========================  ==================================================================================
+GDS and LEF                 The GDS has the level as its only top cell, and only the macros' cells are empty.
+                            The abstract's outline is the layout's, every pin lies on metal of its layer and
+                            carries its name there, and every shape of the layout is under an obstruction or
+                            a pin.
+Liberty                     Each view reads without a warning, and its mean clock-to-output falls from SS to
+                            TT to FF.
+netlist and SPEF            Every cell of the netlist links to a timing view at SS, TT and FF, and every net of
+                            each SPEF file is found in the netlist.
+signed-off SDC              Each file reads onto the netlist at SS with the tree built and finds every object.
+stand-alone SDC             The file has no ``source`` line, no path under ``/opt/signoff`` and no call of the
+                            sign-off script. It reads in a fresh OpenSTA session onto the netlist, with the
+                            corner's Liberty files and SPEF, and finds every object. Its worst setup and hold
+                            slack, over every path and over the paths from the inputs and to the outputs, are
+                            each within 0.5 ps of those with the signed-off file.
+==========================  ==================================================================================
+
+``make handoff-bad`` gives each of these checks a file with one fault, which the check must reject.

@@ -18,7 +18,8 @@ HANDOFF_TOP_SUPPLY_LAYER := M9
 
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_WORK = $(HANDOFF_DIR)/work
-HANDOFF_OPENROAD := openroad -exit -no_init -no_splash -threads 2
+HANDOFF_THREADS ?= 2
+HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_STA := sta -no_init -no_splash -exit
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 HANDOFF_RESULTS := ^(FAIL|gds|abstract|spef|liberty|layout|netlist|parasitics|constraints):
@@ -74,22 +75,27 @@ $(call handoff_session,$(1).$(3).sdc,$(call handoff_level,$(1),$(2)) HANDOFF_COR
 	$(HANDOFF_STA) scripts/handoff/check_netlist.tcl)
 endef
 
-# constraints of a mode at a corner without the sign-off script, written by the timer from the signed-off
-# constraints and read back alone, with the slice's abstract and view of the corner for the top
+# constraints of a mode at a corner without the sign-off script, which the timer writes from the signed-off
+# constraints and a session of its own reads back alone. The top's are written with the slice's abstract and
+# view of the corner
 define handoff_standalone
-$(call handoff_session,$(1).$(3).$(4).write,$(call handoff_level,$(1),$(2)) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
-	HANDOFF_FIGURES=$(HANDOFF_WORK)/$(1).$(3).$(4).figures HANDOFF_SLICE_LEF=$(HANDOFF_SLICE_VIEWS)/rps_slice.lef \
-	HANDOFF_SLICE_LIB=$(HANDOFF_SLICE_VIEWS)/rps_slice_$(handoff_role_$(4)).lib \
-	$(HANDOFF_OPENROAD) scripts/handoff/standalone_sdc.tcl)
+.PHONY: handoff-sdc-$(1).$(3).$(4)
+handoff-sdc-$(1).$(3).$(4):
+	$$(call handoff_session,$(1).$(3).$(4).write,$$(call handoff_level,$(1),$(2)) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
+		HANDOFF_FIGURES=$$(HANDOFF_WORK)/$(1).$(3).$(4).figures HANDOFF_SLICE_LEF=$$(HANDOFF_SLICE_VIEWS)/rps_slice.lef \
+		HANDOFF_SLICE_LIB=$$(HANDOFF_SLICE_VIEWS)/rps_slice_$$(handoff_role_$(4)).lib \
+		$$(HANDOFF_OPENROAD) scripts/handoff/standalone_sdc.tcl)
+	$$(call handoff_session,$(1).$(3).$(4).read,$$(call handoff_level,$(1),$(2)) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
+		HANDOFF_FIGURES=$$(HANDOFF_WORK)/$(1).$(3).$(4).figures $$(HANDOFF_STA) scripts/handoff/check_sdc.tcl)
+
 endef
 
-define handoff_standalone_check
-$(call handoff_session,$(1).$(3).$(4).read,$(call handoff_level,$(1),$(2)) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
-	HANDOFF_FIGURES=$(HANDOFF_WORK)/$(1).$(3).$(4).figures $(HANDOFF_STA) scripts/handoff/check_sdc.tcl)
-endef
+handoff_standalone_runs := $(foreach mode,func shift,$(foreach corner,SS TT FF,rps_slice.$(mode).$(corner) rps_top.$(mode).$(corner)))
+$(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call handoff_standalone,rps_slice,SLICE,$(mode),$(corner)))$(eval \
+	$(call handoff_standalone,rps_top,TOP,$(mode),$(corner)))))
 
-handoff_each_standalone = $(foreach mode,func shift,$(foreach corner,SS TT FF,\
-	$(call $(1),rps_slice,SLICE,$(mode),$(corner))$(call $(1),rps_top,TOP,$(mode),$(corner))))
+.PHONY: handoff-standalone
+handoff-standalone: $(addprefix handoff-sdc-,$(handoff_standalone_runs))
 
 # constraints of a timing view keep their clock and lose every port driver, load and forwarded clock
 handoff_views_check = { grep -q '^create_clock ' $(1) && \
@@ -158,8 +164,8 @@ handoff:
 		HANDOFF_SLICE_LIB=$(HANDOFF_SLICE_VIEWS)/rps_slice_$(handoff_role_$(corner)).lib \
 		$(HANDOFF_OPENROAD) scripts/handoff/liberty.tcl))
 
-# stand-alone constraints
-	$(call handoff_each_standalone,handoff_standalone)
+# stand-alone constraints, two sessions at a time with one thread each
+	@$(MAKE) --no-print-directory --output-sync=target -j 2 handoff-standalone HANDOFF_THREADS=1
 
 # read-back of every view
 	$(call handoff_session,rps_slice.layout,$(HANDOFF_PYTHON) scripts/handoff/check_layout.py rps_slice \
@@ -173,7 +179,6 @@ handoff:
 	$(call handoff_session,rps_top.netlist,$(call handoff_level,rps_top,TOP) HANDOFF_CORNERS="SS TT FF" \
 		HANDOFF_NETLIST=$(HANDOFF_DIR)/rps_top/rps_top.v $(HANDOFF_STA) scripts/handoff/check_netlist.tcl)
 	$(foreach mode,func shift,$(call handoff_constraints,rps_slice,SLICE,$(mode))$(call handoff_constraints,rps_top,TOP,$(mode)))
-	$(call handoff_each_standalone,handoff_standalone_check)
 
 	@cd $(HANDOFF_DIR) && sha256sum rps_slice/* rps_top/* > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF_DIR)/rps_slice $(HANDOFF_DIR)/rps_top | grep -c '\.') views in $(HANDOFF_DIR)," \
