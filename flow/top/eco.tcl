@@ -109,6 +109,34 @@ proc route_round {grt_odb routed_odb drc_report round} {
     error "detailed routing stopped with DRT-1231 in every attempt"
 }
 
+# the fence rule of the other stages, for the round's new cells only: joining a locked cell of the route
+# stage to the fence beside it left that cell outside its fence (DPL-0033, load_slew5138 beside the merge)
+proc join_new_cells {insts} {
+    set count 0
+    foreach inst $insts {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set groups {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal]} {
+                lappend groups [fence_of_loads $net $inst]
+            }
+        }
+        set groups [lsort -unique $groups]
+        set group [lindex $groups 0]
+        if {[llength $groups] != 1 || $group eq "NULL" || [fence_distance $inst $group] > $::fence_reach} {
+            set group [fence_at $inst]
+        }
+        if {$group ne "NULL"} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "fences: $count of [llength $insts] new cells joined a fence"
+}
+
 # one round of repair in place: the resizer's changed nets take their parasitics from an incremental global
 # route, and only the changed nets are routed again. A full route again moved the clock tree's wires, and
 # with them the latencies that the repair had counted on
@@ -124,7 +152,6 @@ proc repair_round {round} {
     # free and held alike, and again with every signal wire within 10 um of the changed cells removed
     repair_timing -setup -setup_margin 0 -max_utilization 85 -verbose
     repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -max_utilization 85 -verbose
-    join_fences
 
     # the cells that the repair left alone are locked while the new and resized ones are legalized, since
     # a moved register takes its clock wire with it, and a moved clock cell its branch. Where that finds no
@@ -132,12 +159,15 @@ proc repair_round {round} {
     # new cells keep a site from their neighbours: a hold buffer that abutted a register left its scan
     # enable pin without an access point for the router (DRT-1231)
     set added {}
+    set added_insts {}
     foreach inst [$::block getInsts] {
         if {![dict exists $before $inst]} {
             lappend added [$inst getName]
+            lappend added_insts $inst
         }
     }
     if {[llength $added]} {
+        join_new_cells $added_insts
         set_placement_padding -instances [get_cells $added] -left 1 -right 1
     }
 
