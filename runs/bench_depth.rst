@@ -4,7 +4,7 @@ Bench runs at pull queue depths 16 and 40
 The slice's pull queue holds ``PULL_QUEUE_DEPTH`` pulls, set within 16 to 40 by the specification (Levels, clocks and modes), and the design is built at 40.
 The sign-off bench keeps every parameter at its default, so ``make bench-depth`` builds the same testbench from the same sources with the slices at each depth and runs ``workload``, ``latency`` and ``drain``.
 ``drain`` fills one slice's pull queue and measures throughput under back-pressure, and it is not in the sign-off run list.
-The runs were made at commit COMMIT.
+The figures below were made in the working checkout before commit a85c7f2, which holds the target, the case and this record, and the same target gave the same table in CI on a clean clone of 4540d5b.
 
 What ran
 --------
