@@ -35,11 +35,17 @@ top     5ca8f78    --       clock tree             +102.9    0          +10.0   
 top     5ca8f78    --       global route           +60.3     0          --        0         --     --          13,080     ``rps_top/07_third_pass.rst``
 top     5ca8f78    --       ECO, stopped (DRT)     --        --         --        0         --     --          13,080     ``rps_top/07_third_pass.rst``
 top     5ca8f78    --       sign-off               +67.3     0          -21.7     0         0      --          13,080     ``rps_top/07_third_pass.rst``
+slice   d6db85f    40       views, clean clone     +24.4     0          +7.8      0         0      5,104       18,861     ``rps_top/08_fourth_pass.rst``
+top     788d87b    --       clock tree             +100.0    0          +10.0     --        --     --          13,072     ``rps_top/08_fourth_pass.rst``
+top     788d87b    --       global route           +33.0     0          --        0         --     72,931      13,072     ``rps_top/08_fourth_pass.rst``
+top     788d87b    --       ECO, detailed route    +91.7     0          +3.5      0         0      --          13,072     ``rps_top/08_fourth_pass.rst``
+top     788d87b    --       sign-off               +91.3     0          +5.6      0         0      --          13,072     ``rps_top/08_fourth_pass.rst``
 ======  =========  =======  =====================  ========  =========  ========  ========  =====  ==========  =========  =====================================
 
 Area is the synthesized cell and macro area, or after the clock tree the design area that OpenROAD reports; cells are the synthesized instances, macros included.
 Hold is the worst hold slack at the FF corner after the clock tree.
 Overflow is the global router's count of overflowing edges on the placed database; for the top's tree-stage rows it is that of a three-iteration probe of global routing on the tree stage's database.
 The top's rows from detailed route on take setup at SS and hold at FF from parasitics extracted by the platform's rules; the ECO row's hold is that after its FF round.
+The slice's clean-clone row is a rebuild of the unchanged slice from an empty build folder, whose DEF and views equal those of 2b0cfde bit for bit, so its figures are that run's; the top's global-route row takes setup with both corners loaded.
 
 Each level's ``report_excerpts.txt`` holds the worst setup path at SS and hold path at FF in each mode, the static IR drop and the final global-routing congestion of its last full sign-off run, as ``scripts/report_excerpts.py`` writes them from that run's reports.
