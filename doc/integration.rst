@@ -309,7 +309,7 @@ figure                                                 rests on the macros' typi
 slice setup and hold at SS, TT and FF, both modes      yes
 top setup and hold through the slices' views           yes, on paths that reach a macro inside a slice
 flat timing across the hierarchy                       yes
-Liberty views of both levels at SS, TT and FF          yes, on arcs through the macros' paths
+Liberty views of both levels at SS, TT and FF          no arc passes a macro in the final netlists (Hand-off files)
 power of the slice and of the top                      yes
 static IR drop of both levels                          yes, through the power figure
 latency and throughput in cycles                       no, from simulation of the RTL with the project's own

@@ -8,15 +8,15 @@ The block is `rps_top`, with eight hardened `rps_slice` partitions of 256 source
 ![rps_top after routing](runs/rps_top/routed.png)
 
 The design is **not signed off**.
-`rps_slice` gives SIGNOFF PASS (2b0cfde), and a build from an empty folder repeats its layout and views bit for bit.
-`rps_top` has one open item: 24 pins over the 320 ps slew limit at SS, the place-stage drivers of the configuration broadcast, whose long M7 wires global routing's estimate reads about 40% low.
-Its last sign-off run (788d87b) met setup, hold at every corner, register clock slew, DRC, LVS and IR drop, and flat timing across the hierarchy passes in both modes; that run ended FAIL only on pending rows that nothing failed under any more, which are since removed, so it stands OPEN on the slew item.
+`make signoff` in a clean clone (788d87b, with the pending list of d91019f) gives `rps_slice` SIGNOFF PASS and `rps_top` SIGNOFF OPEN, and the clean build's layout of both levels equals the working build's bit for bit.
+The top's one open item is 24 pins over the 320 ps slew limit at SS, the place-stage drivers of the configuration broadcast, whose long M7 wires global routing's estimate reads about 40% low.
+Setup, hold at every corner, register clock slew, DRC, LVS and IR drop are met at both levels, and flat timing across the hierarchy passes in both modes at SS and FF.
 Each open item stands in `signoff/pending` with its figure and cause, and the record of the last pass is [runs/rps_top/08_fourth_pass.rst](runs/rps_top/08_fourth_pass.rst).
 The figures rest on the SRAM macros' typical-only timing views with a 10% derate, so timing and power figures are estimates.
 
 ## Targets and measured results
 
-The top's figures come from the full run of commit 788d87b in the working build (`make top-final`, then `signoff run signoff/rps_top.toml --record`); the slice's from 2b0cfde, whose layout is unchanged since.
+The top's figures come from the full run of commit 788d87b in the working build (`make top-final`, then `signoff run signoff/rps_top.toml --record`), which `make signoff` in a clean clone repeated with the same figures; the slice's from 2b0cfde, whose layout is unchanged since.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ The top's figures come from the full run of commit 788d87b in the working build 
 | slice static IR drop, VDD / VSS | 1.0% | 0.51% / 0.67% | 2b0cfde, signoff ir |
 | slice power at the line-rate workload | -- | 11.34 mW | 2b0cfde, signoff power |
 | slice DRC, LVS | clean | clean | 2b0cfde, signoff drc, lvs |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS; rebuilt from a clean clone of d6db85f, same DEF, LEF and Liberty bit for bit | 2b0cfde; d6db85f, `make slice-views` |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, same figures; rebuilt from a clean clone, same DEF, LEF and Liberty bit for bit | 2b0cfde; 788d87b, `make signoff` in a clean clone |
 | scan chains | at most about 2,200 flops | slice 2,136 and 2,135; top's own 1,922 and 1,923; all 18 flushed and shifted in simulation | 788d87b, `make scan-shift` |
 | top outline and channels (`die_area_um2` at most 95,000 um2) | near 2.2:1, at most 10 um | 452.8 x 205.7 um (2.20, 93,157 um2), 8.10 and 9.18 um | 788d87b, `make check-floorplan`, signoff goals |
 | SLVT share | at most 25% | slice 10.5%, top 3.3% | 2b0cfde and 788d87b, `make check-vt` |
@@ -47,7 +47,7 @@ The top's figures come from the full run of commit 788d87b in the working build 
 | IR drop of both levels together, VDD / VSS | 3% | 2.41% / 2.49% | 788d87b and 2b0cfde, `make ir-sum` |
 | top power at the line-rate workload | -- | 95.9 mW, 90.7 mW of it in the slices | 788d87b, signoff power |
 | top DRC, LVS, routing | clean | clean (DRC in 194 of 966 windows) | 788d87b, signoff drc, lvs, routing |
-| top sign-off | SIGNOFF PASS | OPEN on the slew item (the run ended FAIL on two stale pending rows, since removed) | 788d87b, `signoff run signoff/rps_top.toml --record` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, the slew item alone (the working build's run ended FAIL on two stale pending rows, since removed) | 788d87b, `make signoff` in a clean clone |
 
 The run table and the record of each decisive run are in [runs/](runs/README.rst).
 
@@ -96,3 +96,10 @@ writes into `build/handoff`, from the final databases and the sign-off run's par
 Each view is read back once (GDS with LEF in KLayout, Liberty in OpenSTA, netlists linked with their SPEF, SDCs on the final netlists with every object found), and `make handoff-bad` shows each read-back rejecting a broken view.
 `make array-map` writes the map of each logical array to its macros into `build/handoff/array_map`, traced from the final slice netlist, and `make array-map-bad` shows it rejecting broken databases.
 The doc/integration.rst notes describe each file.
+
+## Release 1.0
+
+Release 1.0 is commit d91019f, with the design, constraints and flows of 788d87b; the record is [runs/release_1.0.rst](runs/release_1.0.rst).
+`rps_slice` is signed off: `make signoff` in a clean clone gives SIGNOFF PASS, and `signoff run --release` gives SIGNOFF PASS.
+`rps_top` is not signed off, and the release goes on from its best routed database, that of 788d87b: `make signoff` in the clean clone gives SIGNOFF OPEN, with the 24 slew pins of `signoff/pending` as its only open item, and `signoff run --release`, which admits no open item, gives SIGNOFF FAIL on that item alone.
+The clean build's layout of both levels equals the working build's bit for bit, and `make handoff` wrote and read back every view from the working build.
