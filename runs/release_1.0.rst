@@ -36,7 +36,18 @@ Clean build
 * ``make signoff`` at 788d87b then built the top from its routing stage on; its final DEF and netlist equal those of the working build bit for bit.
 * Before its sign-off runs began, the checkout was moved to d91019f, which changes only the pending list and records, so that the top's run would not fail on rows that nothing failed under; the summary's first line still names 788d87b.
 
-CLEAN_RESULTS
+.. code-block:: text
+
+   commit 788d87be872fbd7eeac430bf4af8c700e6e50b16
+   rps_slice              SIGNOFF PASS (status 0)
+   rps_top                SIGNOFF OPEN (status 0)
+   scan-shift-slice       pass
+   scan-shift-top         pass
+   four-state             pass
+   flat-timing            pass
+
+The two sign-off runs give the working build's figures (slice setup +24.4 ps, hold +7.8 ps; top setup +91.3 ps, hold +5.6 ps, 95.9 mW), and the top is OPEN on the slew item alone.
+The remaining steps (flat-timing-bad, SLVT share, floorplan, IR sum, hand-off views, array map, withdrawn shape) were still running when this record was written.
 
 Hand-off views
 --------------
