@@ -8,7 +8,7 @@ The block is `rps_top`, with eight hardened `rps_slice` partitions of 256 source
 ![rps_top after routing](runs/rps_top/routed.png)
 
 The design is **not signed off**.
-`make signoff` in a clean clone (788d87b, with the pending list of d91019f) gives `rps_slice` SIGNOFF PASS and `rps_top` SIGNOFF OPEN, and the clean build's layout of both levels equals the working build's bit for bit.
+`make signoff` in a clean clone (788d87b, with the pending list of d91019f) gives `rps_slice` SIGNOFF PASS and `rps_top` SIGNOFF OPEN, every project check passes, and the clean build's layout of both levels equals the working build's bit for bit.
 The top's one open item is 24 pins over the 320 ps slew limit at SS, the place-stage drivers of the configuration broadcast, whose long M7 wires global routing's estimate reads about 40% low.
 Setup, hold at every corner, register clock slew, DRC, LVS and IR drop are met at both levels, and flat timing across the hierarchy passes in both modes at SS and FF.
 Each open item stands in `signoff/pending` with its figure and cause, and the record of the last pass is [runs/rps_top/08_fourth_pass.rst](runs/rps_top/08_fourth_pass.rst).
@@ -102,4 +102,4 @@ The doc/integration.rst notes describe each file.
 Release 1.0 is commit d91019f, with the design, constraints and flows of 788d87b; the record is [runs/release_1.0.rst](runs/release_1.0.rst).
 `rps_slice` is signed off: `make signoff` in a clean clone gives SIGNOFF PASS, and `signoff run --release` gives SIGNOFF PASS.
 `rps_top` is not signed off, and the release goes on from its best routed database, that of 788d87b: `make signoff` in the clean clone gives SIGNOFF OPEN, with the 24 slew pins of `signoff/pending` as its only open item, and `signoff run --release`, which admits no open item, gives SIGNOFF FAIL on that item alone.
-The clean build's layout of both levels equals the working build's bit for bit, and `make handoff` wrote and read back every view from the working build.
+The clean build's layout of both levels equals the working build's bit for bit, every step of its `make signoff` passes, and its `make handoff` step wrote and read back every view.
