@@ -39,8 +39,14 @@ if {$mode eq "shift"} {
 derate_slice_outputs_for_hold
 
 # hold within 5 ps of zero is repaired, since flat timing with the slices' netlists reads a few ps less.
-# Slew and capacitance misses are reported, but start no round, since no round repairs them
+# Slew and capacitance misses start a round too: global routing's estimate of the long upper-layer wires
+# that broadcast the configuration from the south strip was about 40% low (place4461/Y read 364.3 ps after
+# extraction against the limit of 320, after the route stage's repair had read it under 256), and only
+# the extracted wires show them
 set hold_margin 5
+proc design_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
 proc count_misses {} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -48,7 +54,7 @@ proc count_misses {} {
     set caps [sta::max_capacitance_violation_count]
     puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps, %d pins over slew, %d over capacitance" \
         $setup $hold $slews $caps]
-    return [expr {$setup < 0 || $hold < $::hold_margin}]
+    return [expr {$setup < 0 || $hold < $::hold_margin || $slews + $caps > 0}]
 }
 
 proc report_round {file} {
@@ -80,8 +86,8 @@ proc clock_cells {} {
 # (the scan-enable pin of g_lane[2].u_merge_skid.spare_data[1] in every attempt, with the wires of 8,600
 # nets within 10 um of the changed cells removed). Each attempt is a session of its own on the globally
 # routed database, since a route again in the stopped session ended with 535 shorts and spacing faults that
-# no iteration mended. The second attempt removes the wires of the instances that the router named too, and
-# the third those of every signal net, with the guides kept
+# no iteration mended. The second attempt removes the wires of every instance that the router named too
+# (it names several pins in one stop), and the third those of every signal net, with the guides kept
 proc route_round {grt_odb routed_odb drc_report round} {
     set named {}
     foreach attempt {1 2 3} {
@@ -100,11 +106,15 @@ proc route_round {grt_odb routed_odb drc_report round} {
             puts "eco: round $round routed in attempt $attempt"
             return
         }
-        if {![regexp {\[ERROR DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> name]} {
+        set names {}
+        foreach {match name} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text] {
+            lappend names $name
+        }
+        if {![llength $names]} {
             error "detailed routing stopped in attempt $attempt, see $log"
         }
-        lappend named $name
-        puts "eco: round $round: detailed routing stopped with DRT-1231 on $name in attempt $attempt"
+        set named [lsort -unique [concat $named $names]]
+        puts "eco: round $round: detailed routing stopped with DRT-1231 on [join $names {, }] in attempt $attempt"
     }
     error "detailed routing stopped with DRT-1231 in every attempt"
 }
@@ -147,9 +157,11 @@ proc repair_round {round} {
         dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
 
-    # setup, then hold. repair_design is left out: with it, the router stopped with DRT-1231 on the scan
-    # enable pin of g_lane[2].u_merge_skid.spare_data[1] beside the repair's buffers, with the scan enable
-    # free and held alike, and again with every signal wire within 10 um of the changed cells removed
+    # slew and capacitance on the extracted wires, where they miss, then setup, then hold. The design
+    # repair once stopped the router with DRT-1231 beside its buffers; route_round now routes past that
+    if {[design_misses]} {
+        repair_design -slew_margin 20 -cap_margin 10
+    }
     repair_timing -setup -setup_margin 0 -max_utilization 85 -verbose
     repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -max_utilization 85 -verbose
 
@@ -240,6 +252,15 @@ proc score {} {
         [sta::time_sta_ui [sta::worst_slack_cmd min]] - $::hold_margin)}]
 }
 
+# a round stands when it leaves fewer slew and capacitance misses without losing met timing, or as many
+# with no lower score
+proc round_stands {score misses best_score best_misses} {
+    if {$misses < $best_misses} {
+        return [expr {$score >= min($best_score, 0)}]
+    }
+    return [expr {$misses == $best_misses && $score >= $best_score}]
+}
+
 # rounds until nothing misses: each round places its buffers on estimated wires, and the routed nets come
 # out faster or slower than the estimate, so the next round starts from the extraction of the last. A round
 # that leaves the worst slack lower than it found it is dropped, and the one before it stands
@@ -250,6 +271,7 @@ if {![count_misses]} {
     file mtime $::env(STAGE_OUTPUT) [clock seconds]
 } else {
     set best_score [score]
+    set best_misses [design_misses]
     set best $::env(STAGE_INPUT)
     for {set round 1} {$round <= $max_rounds} {incr round} {
         if {[catch {repair_round $round} message]} {
@@ -260,11 +282,14 @@ if {![count_misses]} {
         report_round $reports/5_eco_${tag}_${round}_after.rpt
         set misses [count_misses]
         set round_score [score]
-        if {$round_score < $best_score} {
-            puts [format "eco: round %d left %.1f ps against %.1f before it, and is dropped" $round $round_score $best_score]
+        set round_misses [design_misses]
+        if {![round_stands $round_score $round_misses $best_score $best_misses]} {
+            puts [format "eco: round %d left %.1f ps and %d slew or capacitance misses against %.1f ps and %d before it, and is dropped" \
+                $round $round_score $round_misses $best_score $best_misses]
             break
         }
         set best_score $round_score
+        set best_misses $round_misses
         set best ${stem}_round$round.odb
         if {!$misses} {
             break
