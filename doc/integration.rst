@@ -4,7 +4,8 @@ Integration notes
 ``rps_top`` is a hard block on ASAP7 with one clock input, two resets, a forwarded register clock, and its supply on M9.
 It holds eight instances of the hardened slice ``rps_slice``, each with six SRAM macros, and every port of the block is on ``rps_top``.
 The ports, registers and rules at the boundary are given in the interface document, and the structure behind them in the specification.
-The design is not signed off, and its measured figures and open items are listed with their runs in the README (Targets and measured results).
+Both levels are signed off, and their measured figures are listed with their runs in the README (Targets and measured results).
+Hold at the FF corner is met by a few picoseconds, and every figure that includes a macro rests on the SRAM macros' typical-only views (Figures on typical-only SRAM views).
 
 =======================  ==========================================================================
 item                     value

@@ -42,6 +42,9 @@ top     788d87b    --       ECO, detailed route    +91.7     0          +3.5    
 top     788d87b    --       sign-off               +91.3     0          +5.6      0         0      --          13,072     ``rps_top/08_fourth_pass.rst``
 slice   788d87b    40       sign-off, clean        +24.4     0          +7.8      0         0      5,104       18,861     ``release_1.0.rst``
 top     788d87b    --       sign-off, clean        +91.3     0          +5.6      0         0      --          13,072     ``release_1.0.rst``
+top     75b6a29    --       ECO, detailed route    +93.5     0          +3.5      0         0      --          13,072     ``rps_top/09_slew_eco.rst``
+slice   75b6a29    40       sign-off, clean        +24.4     0          +7.8      0         0      5,104       18,861     ``rps_top/09_slew_eco.rst``
+top     75b6a29    --       sign-off, clean        +91.8     0          +5.1      0         0      --          13,072     ``rps_top/09_slew_eco.rst``
 ======  =========  =======  =====================  ========  =========  ========  ========  =====  ==========  =========  =====================================
 
 Area is the synthesized cell and macro area, or after the clock tree the design area that OpenROAD reports; cells are the synthesized instances, macros included.

@@ -7,47 +7,47 @@ The block is `rps_top`, with eight hardened `rps_slice` partitions of 256 source
 
 ![rps_top after routing](runs/rps_top/routed.png)
 
-The design is **not signed off**.
-`make signoff` in a clean clone (788d87b, with the pending list of d91019f) gives `rps_slice` SIGNOFF PASS and `rps_top` SIGNOFF OPEN, every project check passes, and the clean build's layout of both levels equals the working build's bit for bit.
-The top's one open item is 24 pins over the 320 ps slew limit at SS, the place-stage drivers of the configuration broadcast, whose long M7 wires global routing's estimate reads about 40% low.
-Setup, hold at every corner, register clock slew, DRC, LVS and IR drop are met at both levels, and flat timing across the hierarchy passes in both modes at SS and FF.
-Each open item stands in `signoff/pending` with its figure and cause, and the record of the last pass is [runs/rps_top/08_fourth_pass.rst](runs/rps_top/08_fourth_pass.rst).
-The figures rest on the SRAM macros' typical-only timing views with a 10% derate, so timing and power figures are estimates.
+Both levels are signed off.
+`make signoff` in a clean clone of 75b6a29 gives `rps_slice` SIGNOFF PASS and `rps_top` SIGNOFF PASS, and every project check passes: scan shift through every chain, four-state reset, flat timing in both modes at SS and FF, SLVT share, floorplan, outline and channels, IR sum, hand-off views, array map and the withdrawn shape.
+That clone's build folder was filled from an empty one in the previous pass, and at 75b6a29 `make` redid the top's ECO, final stage and every sign-off step, because the ECO script was the only input whose content had changed.
+The last open item, 24 pins over the 320 ps slew limit at SS, was closed by letting slew misses on the extracted wires start an ECO round with design repair ([runs/rps_top/09_slew_eco.rst](runs/rps_top/09_slew_eco.rst)).
+`signoff/pending` is empty.
+Hold at FF is thin (+5.1 ps with the slices' views, +1.6 ps in flat timing), and the figures rest on the SRAM macros' typical-only timing views with a 10% derate, so timing and power figures are estimates.
 
 ## Targets and measured results
 
-The top's figures come from the full run of commit 788d87b in the working build (`make top-final`, then `signoff run signoff/rps_top.toml --record`), which `make signoff` in a clean clone repeated with the same figures; the slice's from 2b0cfde, whose layout is unchanged since.
+The top's figures come from `make signoff` at commit 75b6a29 in the clean clone, whose top differs from 788d87b only from the ECO on; the slice's from 2b0cfde, whose layout is unchanged since and which the same run signed off again with the same figures.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| arrivals and pulls per 1000 cycles, sustained | 1000 | 1000 / 1000 | 788d87b, signoff bench `test=workload` |
-| arrival-to-pull latency, no contention (`bench_latency_cycles`) | at most 13 cycles | 12 | 788d87b, signoff bench `test=latency` |
+| arrivals and pulls per 1000 cycles, sustained | 1000 | 1000 / 1000 | 75b6a29, signoff bench `test=workload` |
+| arrival-to-pull latency, no contention (`bench_latency_cycles`) | at most 13 cycles | 12 | 75b6a29, signoff bench `test=latency` |
 | throughput at pull queue depths 16 and 40, with back-pressure | 1000, unchanged | 1000 at both; 32 and 56 arrivals before the stall (depth + 16) | 4540d5b, `make bench-depth` in CI |
-| mutants caught at the top, all modules / control | 26 of 30 / 14 of 20 | 27 / 19 | 788d87b, signoff mutants |
-| mutants caught at the slice, all modules / control | 26 of 30 / 14 of 20 | 27 / 17 | ddc6200, signoff mutants |
-| line and branch coverage, both levels | 90% | 100% / 100% | 788d87b (top), ddc6200 (slice), signoff coverage |
-| withdrawn 256x128 shape in any netlist | none | none, the hand-off netlists included | 788d87b, `make check-netlists`, `scripts/check_withdrawn_shape.sh` |
+| mutants caught at the top, all modules / control | 26 of 30 / 14 of 20 | 27 / 19 | 75b6a29, signoff mutants |
+| mutants caught at the slice, all modules / control | 26 of 30 / 14 of 20 | 27 / 17 | 75b6a29, signoff mutants |
+| line and branch coverage, both levels | 90% | 100% / 100% | 75b6a29, signoff coverage |
+| withdrawn 256x128 shape in any netlist | none | none, the hand-off netlists included | 75b6a29, `make signoff` step withdrawn-shape |
 | slice outline at RTL freeze (`die_area_um2`) | 8,540 to 8,850 um2 | 8,717 um2 (99.0 x 88.0 um) | 2b0cfde, signoff goals |
 | slice instances | about 24,000 planned | 18,867 at synthesis (depth 40, the range's top) | d08897b, `make slice-synth` |
 | slice setup at SS / hold at FF, both modes | slack at least 0 | +24.4 ps / +7.8 ps | 2b0cfde, `signoff run signoff/rps_slice.toml --record` |
 | slice static IR drop, VDD / VSS | 1.0% | 0.51% / 0.67% | 2b0cfde, signoff ir |
 | slice power at the line-rate workload | -- | 11.34 mW | 2b0cfde, signoff power |
 | slice DRC, LVS | clean | clean | 2b0cfde, signoff drc, lvs |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, same figures; rebuilt from a clean clone, same DEF, LEF and Liberty bit for bit | 2b0cfde; 788d87b, `make signoff` in a clean clone |
-| scan chains | at most about 2,200 flops | slice 2,136 and 2,135; top's own 1,922 and 1,923; all 18 flushed and shifted in simulation | 788d87b, `make scan-shift` |
-| top outline and channels (`die_area_um2` at most 95,000 um2) | near 2.2:1, at most 10 um | 452.8 x 205.7 um (2.20, 93,157 um2), 8.10 and 9.18 um | 788d87b, `make check-floorplan`, signoff goals |
-| SLVT share | at most 25% | slice 10.5%, top 3.3% | 2b0cfde and 788d87b, `make check-vt` |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, same figures; rebuilt from a clean clone, same DEF, LEF and Liberty bit for bit | 2b0cfde; 788d87b and 75b6a29, `make signoff` in a clean clone |
+| scan chains | at most about 2,200 flops | slice 2,136 and 2,135; top's own 1,922 and 1,923; all 18 flushed and shifted in simulation | 75b6a29, `make scan-shift` |
+| top outline and channels (`die_area_um2` at most 95,000 um2) | near 2.2:1, at most 10 um | 452.8 x 205.7 um (2.20, 93,157 um2), 8.10 and 9.18 um | 75b6a29, `make check-floorplan`, signoff goals |
+| SLVT share | at most 25% | slice 10.5%, top 3.3% | 75b6a29, `make check-vt` |
 | top instances | about 16,000 planned | 13,072 at synthesis | 788d87b, signoff size |
-| top global route overflow, router violations | 0 | 0, 0 (ECO rounds 0 after their route) | 788d87b, `make top-route`, `make top-eco` |
-| top setup at SS / hold at FF and TT, both modes | slack at least 0 | +91.3 ps / +5.6 ps, TT met | 788d87b, signoff slack |
-| top slew at SS / register clock slew at TT | 320 ps / 60 ps | 24 pins over, worst 365.0 ps (open) / 24.3 ps | 788d87b, signoff electrical, clocks |
-| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func +27.3 ps setup, +1.7 ps hold; shift +7.7 ps hold at SS, +1.7 ps at FF | 788d87b, `make flat-timing` |
-| top mean clock arrival at SS, TT, FF | -- | 484, 368, 304 ps | 788d87b, signoff clocks |
-| top static IR drop, VDD / VSS | 2.0% | 1.91% / 1.81% | 788d87b, signoff ir |
-| IR drop of both levels together, VDD / VSS | 3% | 2.41% / 2.49% | 788d87b and 2b0cfde, `make ir-sum` |
-| top power at the line-rate workload | -- | 95.9 mW, 90.7 mW of it in the slices | 788d87b, signoff power |
-| top DRC, LVS, routing | clean | clean (DRC in 194 of 966 windows) | 788d87b, signoff drc, lvs, routing |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, the slew item alone (the working build's run ended FAIL on two stale pending rows, since removed) | 788d87b, `make signoff` in a clean clone |
+| top global route overflow, router violations | 0 | 0, 0 (ECO rounds 0 after their route) | 788d87b, `make top-route`; 75b6a29, `make top-eco` |
+| top setup at SS / hold at FF and TT, both modes | slack at least 0 | +91.8 ps / +5.1 ps, +10.9 ps | 75b6a29, signoff slack |
+| top slew at SS / register clock slew at TT | 320 ps / 60 ps | 0 pins over, worst 311.1 ps / 24.3 ps | 75b6a29, signoff electrical, clocks |
+| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func +27.3 ps setup, +1.6 ps hold; shift +8.1 ps hold at SS, +1.6 ps at FF | 75b6a29, `make flat-timing` |
+| top mean clock arrival at SS, TT, FF | -- | 485, 370, 305 ps | 75b6a29, signoff clocks |
+| top static IR drop, VDD / VSS | 2.0% | 1.91% / 1.81% | 75b6a29, signoff ir |
+| IR drop of both levels together, VDD / VSS | 3% | 2.41% / 2.49% | 75b6a29, `make ir-sum` |
+| top power at the line-rate workload | -- | 95.9 mW, 90.7 mW of it in the slices | 75b6a29, signoff power |
+| top DRC, LVS, routing | clean | clean (DRC in 194 of 966 windows) | 75b6a29, signoff drc, lvs, routing |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | 75b6a29, `make signoff` in a clean clone |
 
 The run table and the record of each decisive run are in [runs/](runs/README.rst).
 
@@ -97,9 +97,10 @@ Each view is read back once (GDS with LEF in KLayout, Liberty in OpenSTA, netlis
 `make array-map` writes the map of each logical array to its macros into `build/handoff/array_map`, traced from the final slice netlist, and `make array-map-bad` shows it rejecting broken databases.
 The doc/integration.rst notes describe each file.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit d91019f, with the design, constraints and flows of 788d87b; the record is [runs/release_1.0.rst](runs/release_1.0.rst).
-`rps_slice` is signed off: `make signoff` in a clean clone gives SIGNOFF PASS, and `signoff run --release` gives SIGNOFF PASS.
-`rps_top` is not signed off, and the release goes on from its best routed database, that of 788d87b: `make signoff` in the clean clone gives SIGNOFF OPEN, with the 24 slew pins of `signoff/pending` as its only open item, and `signoff run --release`, which admits no open item, gives SIGNOFF FAIL on that item alone.
-The clean build's layout of both levels equals the working build's bit for bit, every step of its `make signoff` passes, and its `make handoff` step wrote and read back every view.
+Release 1.1 is commit 75b6a29, whose `make signoff` in a clean clone signs off both levels; the record is [runs/release_1.1.rst](runs/release_1.1.rst).
+Later commits change records and documents only.
+Its hand-off views are those that the clean run's `make handoff` step wrote and read back, and `signoff run --release` gives SIGNOFF PASS for both levels.
+
+Release 1.0 (d91019f, [runs/release_1.0.rst](runs/release_1.0.rst)) signed off the slice only; the top's 24 slew pins at SS were open then.
