@@ -1,5 +1,5 @@
 Fifth pass: slew repaired on the extracted wires
-===============================================
+================================================
 
 The fourth pass (``08_fourth_pass.rst``) left one open item at the top: 24 pins over the 320 ps slew limit at SS, in both modes.
 This pass repairs them in the ECO, from the extracted parasitics of the routed database, and ends with both levels signed off.
