@@ -59,7 +59,7 @@ $(SLICE)/stamps/synth: $(SLICE)/orfs.vars FORCE
 $(SLICE_NETLIST): $(SLICE)/stamps/synth
 	rm -rf $(SLICE)/orfs/results $(SLICE)/orfs/logs $(SLICE)/orfs/reports $(SLICE)/orfs/objects
 	$(ORFS_SLICE) do-yosys-canonicalize
-	$(ORFS_SLICE) do-yosys
+	scripts/timed.sh "rps_slice synthesis" $(ORFS_SLICE) do-yosys
 	mkdir -p $(SLICE_REPORTS)
 	cp $(SLICE)/orfs/reports/asap7/rps_slice/base/synth_stat.txt $(SLICE_REPORTS)/1_synth_stat.txt
 	scripts/check_withdrawn_shape.sh $(ORFS_SLICE_RESULTS)/1_2_yosys.v

@@ -53,7 +53,7 @@ $(TOP)/stamps/synth: $(TOP)/orfs.vars FORCE
 $(TOP_NETLIST): $(TOP)/stamps/synth
 	rm -rf $(TOP)/orfs/results $(TOP)/orfs/logs $(TOP)/orfs/reports $(TOP)/orfs/objects
 	$(ORFS_TOP) do-yosys-canonicalize
-	$(ORFS_TOP) do-yosys
+	scripts/timed.sh "rps_top synthesis" $(ORFS_TOP) do-yosys
 	mkdir -p $(TOP_REPORTS)
 	cp $(TOP)/orfs/reports/asap7/rps_top/base/synth_stat.txt $(TOP_REPORTS)/1_synth_stat.txt
 	scripts/check_withdrawn_shape.sh $(ORFS_TOP_RESULTS)/1_2_yosys.v

@@ -9,7 +9,7 @@ SIGNOFF_THREADS := 8
 define signoff_step
 	@echo "signoff: $(1)"
 	@mkdir -p $(SIGNOFF_DIR)/logs
-	@$(2) > $(SIGNOFF_DIR)/logs/$(1).log 2>&1; status=$$?; \
+	@scripts/timed.sh "check $(1)" $(2) > $(SIGNOFF_DIR)/logs/$(1).log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ]; then verdict=pass; else verdict="FAIL (status $$status)"; fi; \
 	printf '%-22s %s\n' "$(1)" "$$verdict" >> $(SIGNOFF_SUMMARY); \
 	tail -3 $(SIGNOFF_DIR)/logs/$(1).log
@@ -18,7 +18,8 @@ endef
 # a sign-off run passes here when its verdict is PASS or OPEN, since OPEN lists only pending items
 define signoff_level
 	@echo "signoff: $(1)"
-	@signoff run signoff/$(1).toml --record -j $(SIGNOFF_THREADS) > $(SIGNOFF_DIR)/$(1).log 2>&1; status=$$?; \
+	@THREADS=$(SIGNOFF_THREADS) scripts/timed.sh "signoff $(1)" signoff run signoff/$(1).toml --record -j $(SIGNOFF_THREADS) \
+		> $(SIGNOFF_DIR)/$(1).log 2>&1; status=$$?; \
 	verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_DIR)/$(1).log | tail -1); \
 	printf '%-22s %s (status %s)\n' "$(1)" "$${verdict:-no verdict}" "$$status" >> $(SIGNOFF_SUMMARY); \
 	tail -1 $(SIGNOFF_DIR)/$(1).log

@@ -10,7 +10,8 @@ mkdir -p "$log_dir" "$TOP_REPORTS"
 rm -f "$STAGE_OUTPUT"
 
 log=$log_dir/$(basename "$STAGE_OUTPUT").log
-openroad -exit -no_init -no_splash -threads "$NUM_CORES" "$(dirname "$0")/$stage.tcl" 2>&1 | tee "$log"
+"$(dirname "$0")/../../scripts/timed.sh" "rps_top $stage $(basename "$STAGE_OUTPUT")" \
+    openroad -exit -no_init -no_splash -threads "$NUM_CORES" "$(dirname "$0")/$stage.tcl" 2>&1 | tee "$log"
 
 if [ ! -e "$STAGE_OUTPUT" ]; then
     echo "stage $stage wrote no $STAGE_OUTPUT" >&2
