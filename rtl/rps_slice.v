@@ -26,6 +26,16 @@ module rps_slice #(
     output wire [63:0]  stat_diag_data
 );
 
+    // depth range
+    // an elaboration $error is only a warning in Verilator, which -Wno-fatal lets through, so the branch
+    // also drives an input port, which Verilator refuses with an error
+    generate
+        if (PULL_QUEUE_DEPTH < 16 || PULL_QUEUE_DEPTH > 40) begin : depth_range
+            $error("rps_slice: PULL_QUEUE_DEPTH must lie within 16 to 40");
+            assign scan_en = 1'b0;
+        end
+    endgenerate
+
     // the flow stitches the chains
     assign scan_out = 2'b00;
 
