@@ -8,3 +8,12 @@ BENCH_DEPTH_RUNS ?= workload latency drain
 
 bench-depth:
 	BENCH_DEPTH_JOBS=2 scripts/bench_depth.sh $(BENCH_DEPTH_DIR) "$(BENCH_DEPTHS)" "$(BENCH_DEPTH_RUNS)"
+
+# the slice elaborated at depths outside the specification's range and at its ends, in every tool that reads
+# the RTL
+DEPTH_RANGE_DIR ?= build/depth_range
+
+.PHONY: depth-range
+
+depth-range:
+	scripts/depth_range.sh $(DEPTH_RANGE_DIR)

@@ -26,4 +26,5 @@ ci-flow:
 ci-checks:
 	$(MAKE) --no-print-directory four-state
 	$(MAKE) --no-print-directory bench-depth
+	$(MAKE) --no-print-directory depth-range
 	$(MAKE) --no-print-directory check-bad-inputs
