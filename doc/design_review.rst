@@ -297,3 +297,23 @@ These cases were not worked through:
 * the top's scan shift simulation and check stage with the stages
 * the coverage and mutant figures in the run record "RTL freeze"
 * the record's count of 152 loads of the synchronizer output at the freeze, for which the repeated steps give 100 (they reproduce its 31 loads after the change and its 3,819 and 3,845 flip-flops); the flow's own synthesis steps later reproduced the 152, as row D5 says
+
+Pull queue depth
+----------------
+
+The run record "Bench runs at pull queue depths 16 and 40" (section Check of the target) showed that the RTL accepts a depth outside the specification's range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - ``rps_slice`` elaborates at any ``PULL_QUEUE_DEPTH``, and only ``make bench-depth`` refused a depth outside 16 to 40. A flow or bench given 8 or 48 builds a slice whose throughput was never measured, since the bench runs the two ends of the range only. The admission credit count and the queue pointers are 6 bits wide and take ``CREDITS`` and ``LAST`` from the depth's low six bits, so at 64 and above those constants are cut without a warning, and at 64 no arrival is ever admitted.
+     - low, the design is built at 40
+     - Made. A generate-if in ``rps_slice`` stops elaboration outside 16 to 40 with ``$error`` and an assignment to an input port, which Verilator refuses even under ``-Wno-fatal``. The submodules carry no copy of the range, because the slice alone instantiates them and their widths hold every depth it lets through. The run record "RTL freeze" gives the runs.
+     - ``make depth-range`` in CI: 8 and 48 refused, 16 and 40 accepted, in Yosys (both frontends), Icarus Verilog and Verilator

@@ -94,3 +94,92 @@ At the freeze the same happened for a write at edge 1 or 4, so the stages had mo
 The core side now sends a request only while ``core_ready`` is 1 and drops a pending one while it is 0, which is safe because the register file ends every read that meets ``core_ready`` at 0 with an error.
 The change adds no flip-flop, and the synthesis figures of the entry above include it.
 The bench, coverage, mutant and four-state figures there were taken before it, and a bench check of the case (a short pulse with a DIAG_REQUEST write at edge 2, in the ``core_reset`` run) is not part of this record.
+
+Pull queue depth range
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reason is the run record "Bench runs at pull queue depths 16 and 40" (section Check of the target), which found that the RTL accepts a depth outside the specification's range, and the design review, section Pull queue depth, row P1.
+The specification (Levels, clocks and modes) sets ``PULL_QUEUE_DEPTH`` within 16 to 40, and throughput is measured at the two ends of that range only, but until this change only ``make bench-depth`` refused another depth.
+The admission credit count and the pull queue's pointers and count are 6 bits wide, and their reset value (``CREDITS``) and last entry (``LAST``) take the low six bits of the depth.
+They hold any depth up to 63, so the slice elaborates at 8 and at 48, and at 8 it passed the runs made there by hand.
+At 64 and above the two constants are cut to six bits without a warning from Verilator's ``-Wall``, and at 64 the credit count resets to 0, so no arrival is ever admitted.
+
+``rps_slice`` now stops elaboration at any other depth.
+A generate-if calls ``$error`` with the text ``rps_slice: PULL_QUEUE_DEPTH must lie within 16 to 40``, and the same branch assigns the input ``scan_en``.
+The assignment is there for Verilator, which takes an elaboration ``$error`` as a warning (USERERROR) that ``-Wno-fatal``, used by the bench's builds, lets through, while an assignment to an input is an error (ASSIGNIN).
+Icarus Verilog and both Yosys frontends stop at the ``$error``.
+The guard is placed at the slice's parameter only.
+``rps_slice_control`` and ``rps_pull_queue`` are instantiated by the slice alone and take its depth, their 6-bit registers hold every depth that the slice lets through, and a copy of the range in each of them would state the same rule three times.
+The branch holds no logic at 16 to 40, and sign-off's design check finds no system task outside assertions and no tool switch in the changed RTL.
+
+``make depth-range`` elaborates the slice as the top with the depth set on it, at 8 and 48, which must fail with an error status and the text above, and at 16 and 40, which must pass without it.
+Each depth is elaborated four ways: Yosys 0.69 with ``read_verilog -sv`` and ``hierarchy -check`` as the slice's flow reads the RTL (its configuration sets no other frontend, so ORFS uses Yosys's own), Yosys with ``read_slang`` and ORFS's options for it, Icarus Verilog 13.0 with ``-g2012`` as the four-state simulation builds, and Verilator 5.046 with ``--cc --timing -Wno-fatal``.
+A missing tool, a time-out, a crash or an exit on a signal fails the check.
+It takes about 2 s and runs in CI's ``ci-checks``.
+
+.. code-block:: text
+
+   tool           depth  expected  status  message  result
+   yosys-verilog  8      refused   1       yes      met
+   yosys-slang    8      refused   1       yes      met
+   iverilog       8      refused   1       yes      met
+   verilator      8      refused   1       yes      met
+   yosys-verilog  48     refused   1       yes      met
+   yosys-slang    48     refused   1       yes      met
+   iverilog       48     refused   1       yes      met
+   verilator      48     refused   1       yes      met
+   yosys-verilog  16     accepted  0       no       met
+   ...
+   verilator      40     accepted  0       no       met
+   depth_range: PASS (table in build/depth_range/depth_range.txt)
+
+The check was seen to fail on bad input, each time in a scratch copy of the repository that was not kept:
+
+=======================================================  ===============================================================
+scratch change                                           result
+=======================================================  ===============================================================
+``rps_slice.v`` of commit ae01165, without the guard     FAIL, 8 findings: every tool elaborates 8 and 48 with status 0
+guard with ``$error`` alone                              FAIL, 2 findings: Verilator prints the text as
+                                                         ``%Warning-USERERROR`` and ends with status 0 at 8 and 48
+upper bound at 39                                        FAIL, 4 findings: every tool refuses 40
+Verilator missing from ``PATH``                          status 2, ``depth_range: verilator is not installed``
+an ``iverilog`` that prints the text, then gets SIGSEGV   FAIL, 4 findings: status 139 at every depth
+=======================================================  ===============================================================
+
+The bench's own Verilator build (``--binary --timing -Wno-fatal``, ``rps_tb`` with every source of the top) from a copy of ``rps_slice.v`` whose default is 8 stops at elaboration with status 1, so the guard also reaches the slices through ``rps_top``, which passes no parameter.
+A first wording of the comment above the guard began with the word Verilator, which Verilator reads as a pragma comment (BADVLTPRAGMA), and sign-off's design check failed on it, so no comment in the RTL may begin with that word.
+
+The runs after the change are from commit f96050a, whose RTL is that of d37d20a.
+The functional runs are ``signoff run signoff/rps_slice.toml --only lock,design,bench,coverage,mutants --out build/so/slice_func -j 4`` and the same for ``rps_top`` into ``build/so/top_func``, one after the other.
+The figures before the change are those of the README's table (commit 75b6a29, and ``make bench-depth`` at 4540d5b) and, for synthesis and elaboration, of ae01165, whose RTL is that of 75b6a29.
+
+================================  ================================  ========================================
+item                              before                            with the guard
+================================  ================================  ========================================
+elaboration at depths 8 and 48    passes in every tool              stops with the text, status 1
+elaboration at depths 16 and 40   passes                            passes
+bench, twelve runs, both levels   every run passes                  every run passes
+coverage, slice                   100% of lines and branches        100%, 258 of 258 lines and 134 of 134
+                                                                    branches
+coverage, top                     100% of lines and branches        100%, 524 of 524 lines and 255 of 255
+                                                                    branches
+mutants, slice                    27 of 30 and 17 of 20             27 of 30 and 17 of 20, the same
+                                                                    survivors 9, 22, 28, 104, 105, 108
+mutants, top                      27 of 30 and 19 of 20             27 of 30 and 19 of 20, the same
+                                                                    survivors 7, 18, 22, 100
+``make bench-depth``              PASS, 32 and 56 before the stall  PASS, the same table
+slice synthesis                   18,867 cells, 4,146.46 um2        18,867 cells, 4,146.46 um2
+four-state reset simulation       pass, ``arr_ready`` after 133     pass, ``arr_ready`` after 133
+                                  cycles                            cycles
+================================  ================================  ========================================
+
+Both sign-off runs end with SIGNOFF PARTIAL, because ``--only`` leaves checks out, and design, bench, coverage and mutants pass at both levels (lock is not applicable, since this checkout has no shared lock).
+The bench figures are unchanged at both levels: 1000 arrivals and 1000 pulls per 1000 cycles, latency 12.
+
+The netlist of ``make slice-synth`` is not identical byte for byte to the reference build's (made by the same target at ae01165 in another checkout), and the difference lies only in Yosys's ``src`` attributes.
+Every one of them names the checkout's folder, and in 236 of them the line numbers in ``rps_slice.v`` are 10 higher, which are the ten lines of the guard.
+With the ``src`` attribute lines removed, both netlists have 122,598 lines and are identical byte for byte, and the synthesis statistics differ only in the folder names.
+Because the netlist's content has changed, the next ``make`` rebuilds the slice's layout stages from the floorplan on.
+
+Not run after this change: gate-level simulation, the slice's floorplan, placement, routing and sign-off, the top's flow, ``make ci`` as a whole and ``make signoff``.
+Only the ends of the range and 8 and 48 were elaborated, and the depths between them rest on the comparison in the guard.

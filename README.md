@@ -74,7 +74,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the functional sign-off checks of both levels with coverage and mutants, the slice's flow through placement with its early sign-off and the project's floorplan, threshold-flavour and scan checks, the top's synthesis with its early sign-off, the four-state reset simulation, the bench at pull queue depths 16 and 40 (`make bench-depth`), and each project check on a bad input that it must reject.
+It runs the functional sign-off checks of both levels with coverage and mutants, the slice's flow through placement with its early sign-off and the project's floorplan, threshold-flavour and scan checks, the top's synthesis with its early sign-off, the four-state reset simulation, the bench at pull queue depths 16 and 40 (`make bench-depth`), the slice's elaboration in Yosys, Icarus Verilog and Verilator at depths 8 and 48, which must stop with the range's message, and at 16 and 40, which must pass (`make depth-range`), and each project check on a bad input that it must reject.
 
 Other targets build the stages of each level: `make slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-views` and `top-place`, `top-cts`, `top-route`, `top-eco`, `top-final`. `make model` runs the Murphi models (rumur, outside CI).
 `build/` holds every result and can be a link to a cache folder; each stage is rebuilt when the content of its inputs changes.
