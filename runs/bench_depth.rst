@@ -151,8 +151,9 @@ A depth outside the range is refused before anything is built, and the script en
    make bench-depth BENCH_DEPTHS="8 40"
    bench_depth: PULL_QUEUE_DEPTH 8 is outside the specification's range of 16 to 40
 
-The RTL itself does not refuse depth 8.
-Built by hand at 8, ``workload``, ``latency``, ``backpressure`` and ``one_slice`` all pass, the first two with the same figures as above, so only the target enforces the range.
+Up to d37d20a the RTL itself did not refuse depth 8.
+Built by hand at 8, ``workload``, ``latency``, ``backpressure`` and ``one_slice`` all passed, the first two with the same figures as above, so only the target enforced the range.
+From d37d20a on, the slice stops elaboration outside 16 to 40, and ``make depth-range`` shows it failing at 8 and 48 in every tool that reads the RTL.
 A run that prints no figure fails the target, and the script ends with status 1:
 
 .. code-block:: text

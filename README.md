@@ -63,7 +63,7 @@ The run table and the record of each decisive run are in [runs/](runs/README.rst
 | [doc/model_checking.rst](doc/model_checking.rst) | the Murphi models and their counterexamples |
 | [tb/README.rst](tb/README.rst) | the testbench's runs |
 
-The RTL was frozen at 2c802ad and changed once since, at ddc6200, for the core reset's register stages; [runs/rtl_freeze.rst](runs/rtl_freeze.rst) gives the reasons.
+The RTL was frozen at 2c802ad and changed twice since: at ddc6200 for the core reset's register stages, and at d37d20a so that a pull queue depth outside 16 to 40 stops elaboration; [runs/rtl_freeze.rst](runs/rtl_freeze.rst) gives the reasons.
 
 ## Building and testing
 
