@@ -35,3 +35,4 @@ include scripts/signoff.mk
 include scripts/bench_depth.mk
 include scripts/array_map.mk
 include scripts/handoff.mk
+include scripts/rc_correlation.mk
