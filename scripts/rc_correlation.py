@@ -287,6 +287,8 @@ def main():
     report.append(f"wire   -  {wire[0]:7.2f}                   {wire[1]:6.4f}   (placement estimate, "
                   "set_wire_rc -signal, mean of both directions)")
     report.append("")
+    report.append("vias: extraction takes each cut's resistance from the database, where set_layer_rc -via put it,")
+    report.append("so the fit only separates via from wire resistance and checks that the two agree")
     report.append("cut      est R    fit R  ratio   nets    vias")
     report.append("           ohm      ohm")
     for cut, res in via_values.items():
@@ -320,12 +322,10 @@ def main():
             report.append(f"{name:<7} {symbol} {model_name:<15} {count:6d} nets  mean {mean:+6.1f}  "
                           f"magnitude {spread:5.1f}  worst {worst:+7.1f}  {worst_net}")
     report.append("")
-    report.append("fitted values in the units of set_layer_rc (kOhm and fF per um, kOhm per via)")
+    report.append("fitted layer values in the units of set_layer_rc (kOhm and fF per um)")
     for layer in layers:
         report.append(f"set_layer_rc -layer {layer} -resistance {fitted_res[layer] * 1e-3:.3e} "
                       f"-capacitance {fitted_cap[layer]:.3e}")
-    for cut in cuts:
-        report.append(f"set_layer_rc -via {cut} -resistance {fitted_res[cut] * 1e-3:.3e}")
 
     text = "\n".join(report) + "\n"
     try:
