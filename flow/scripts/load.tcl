@@ -61,6 +61,12 @@ proc read_constraints_with_tree {} {
 source $flow(SET_RC_TCL)
 set_wire_rc -clock -layer M5
 
+# signal layers fitted to the extraction of the routed slice of ae01165 (make rc-correlation LEVEL=rps_slice)
+# they follow the clock wire estimate, which keeps the platform's M5 because no clock net was fitted
+set_layer_rc -layer M2 -resistance 2.996e-02 -capacitance 1.760e-01
+set_layer_rc -layer M3 -resistance 3.134e-02 -capacitance 1.653e-01
+set_layer_rc -layer M4 -resistance 1.796e-02 -capacitance 1.819e-01
+set_layer_rc -layer M5 -resistance 1.896e-02 -capacitance 1.537e-01
 
 set_dont_use $::env(SLICE_DONT_USE)
 
