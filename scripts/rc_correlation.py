@@ -178,14 +178,17 @@ def predict(net, values):
 
 
 def errors(nets, quantity, model):
-    values = [(100.0 * (model(net) - net[quantity]) / net[quantity], net["name"]) for net in nets
-              if net[quantity] > 0]
+    """count, error of the class's sum, mean, mean magnitude, 5th and 95th percentile, lowest and highest"""
+    values = sorted((100.0 * (model(net) - net[quantity]) / net[quantity], net["name"]) for net in nets
+                    if net[quantity] > 0)
     if not values:
         return None
-    mean = sum(value for value, _ in values) / len(values)
-    spread = sum(abs(value) for value, _ in values) / len(values)
-    worst = max(values, key=lambda item: abs(item[0]))
-    return len(values), mean, spread, worst
+    count = len(values)
+    total = 100.0 * (sum(model(net) for net in nets) / sum(net[quantity] for net in nets) - 1.0)
+    mean = sum(value for value, _ in values) / count
+    spread = sum(abs(value) for value, _ in values) / count
+    return (count, total, mean, spread, values[int(0.05 * (count - 1))][0], values[int(0.95 * (count - 1))][0],
+            values[0], values[-1])
 
 
 def length_class(net):
@@ -263,6 +266,16 @@ def main():
                   f"{fitted_cap.get(key, 0.0):.4g} fF per unit")
             return 1
 
+    # the placement estimate has one value for every layer and no vias, so it is fitted on the long nets,
+    # which are the ones that placement repair buffers, as their summed extraction over their summed length
+    long_fitting = [net for net in fitting if length_class(net) == CLASSES[-1][0]]
+    if not long_fitting:
+        print(f"rc_correlation: FAIL no {CLASSES[-1][0]} net to fit the placement estimate on")
+        return 1
+    long_length = sum(net["length"] for net in long_fitting)
+    wire_fit = (sum(net["res"] for net in long_fitting) / long_length,
+                sum(net["cap"] for net in long_fitting) / long_length)
+
     report = [f"{arguments.level}: per-layer R and C of the routed signal nets against their extraction"]
     if arguments.source:
         report.append(arguments.source)
@@ -284,8 +297,11 @@ def main():
         elif length > 0:
             report.append(f"{layer:<6} {direction[0]}  {res:7.2f}  estimate kept   {cap:6.4f}  estimate kept"
                           f"             {count:5d}  {length:7.0f}")
-    report.append(f"wire   -  {wire[0]:7.2f}                   {wire[1]:6.4f}   (placement estimate, "
-                  "set_wire_rc -signal, mean of both directions)")
+    report.append(f"wire   -  {wire[0]:7.2f}  {wire_fit[0]:7.2f} {wire_fit[0] / wire[0]:6.3f}  "
+                  f"{wire[1]:6.4f}  {wire_fit[1]:6.4f} {wire_fit[1] / wire[1]:6.3f}              {len(long_fitting):5d}  "
+                  f"{sum(net['length'] for net in long_fitting):7.0f}")
+    report.append(f"(wire is the placement estimate, set_wire_rc -signal as the mean of both directions, fitted on the")
+    report.append(f"whole routed length of each {CLASSES[-1][0]} net with its vias)")
     report.append("")
     report.append("vias: extraction takes each cut's resistance from the database, where set_layer_rc -via put it,")
     report.append("so the fit only separates via from wire resistance and checks that the two agree")
@@ -299,33 +315,39 @@ def main():
         elif count:
             report.append(f"{cut:<6} {res:7.2f}  estimate kept   {len(using(fitting, cut, 1)):5d}  {count:6d}")
     report.append("")
-    report.append("held-out nets: error of each net's total R and C against its extraction, in percent")
-    report.append("(mean, mean magnitude, worst and its net). The layer values are taken on the routed length")
-    report.append("of each layer and, for R, with each via; the placement values on the whole length, without vias")
-    wire_values = (dict.fromkeys(layer_values, wire[0]), dict.fromkeys(layer_values, wire[1]))
+    report.append("held-out nets: error of each net's total R and C against its extraction, in percent: the error of")
+    report.append("the class's sum, the mean, mean magnitude, 5th and 95th percentile, and the lowest and highest net.")
+    report.append("Layer values are taken on each layer's routed length and, for R, with each via; placement values on")
+    report.append("the whole routed length without vias, as placement estimates them on its Steiner length")
+    placement = (dict.fromkeys(layer_values, wire[0]), dict.fromkeys(layer_values, wire[1]))
+    placement_fit = (dict.fromkeys(layer_values, wire_fit[0]), dict.fromkeys(layer_values, wire_fit[1]))
     models = (
         ("R", "res", "layer estimate", lambda net: predict(net, estimate_res)),
         ("R", "res", "layer fit", lambda net: predict(net, fitted_res)),
-        ("R", "res", "placement", lambda net: predict(net, wire_values[0])),
+        ("R", "res", "wire estimate", lambda net: predict(net, placement[0])),
+        ("R", "res", "wire fit", lambda net: predict(net, placement_fit[0])),
         ("C", "cap", "layer estimate", lambda net: predict(net, estimate_cap)),
         ("C", "cap", "layer fit", lambda net: predict(net, fitted_cap)),
-        ("C", "cap", "placement", lambda net: predict(net, wire_values[1])),
+        ("C", "cap", "wire estimate", lambda net: predict(net, placement[1])),
+        ("C", "cap", "wire fit", lambda net: predict(net, placement_fit[1])),
     )
+    report.append("class    values              nets    sum   mean  |mean|     p5    p95  lowest, highest")
     for name, low, high in CLASSES + (("all", 0.0, math.inf),):
         group = [net for net in held_out if low <= net["length"] < high]
         for symbol, quantity, model_name, model in models:
             result = errors(group, quantity, model)
             if result is None:
-                report.append(f"{name:<7} {symbol} {model_name:<15} no nets")
+                report.append(f"{name:<7}  {symbol} {model_name:<15} no nets")
                 continue
-            count, mean, spread, (worst, worst_net) = result
-            report.append(f"{name:<7} {symbol} {model_name:<15} {count:6d} nets  mean {mean:+6.1f}  "
-                          f"magnitude {spread:5.1f}  worst {worst:+7.1f}  {worst_net}")
+            count, total, mean, spread, p5, p95, (lowest, lowest_net), (highest, highest_net) = result
+            report.append(f"{name:<7}  {symbol} {model_name:<15} {count:5d} {total:+6.1f} {mean:+6.1f}  {spread:5.1f} "
+                          f"{p5:+6.1f} {p95:+6.1f}  {lowest:+.1f} {lowest_net}, {highest:+.1f} {highest_net}")
     report.append("")
-    report.append("fitted layer values in the units of set_layer_rc (kOhm and fF per um)")
+    report.append("fitted values in the units of set_layer_rc and set_wire_rc (kOhm and fF per um)")
     for layer in layers:
         report.append(f"set_layer_rc -layer {layer} -resistance {fitted_res[layer] * 1e-3:.3e} "
                       f"-capacitance {fitted_cap[layer]:.3e}")
+    report.append(f"set_wire_rc -signal -resistance {wire_fit[0] * 1e-3:.3e} -capacitance {wire_fit[1]:.3e}")
 
     text = "\n".join(report) + "\n"
     try:
