@@ -8,6 +8,10 @@ RC_LAYERS_rps_slice := M2 M3 M4 M5
 RC_LAYERS_rps_top := M2 M3 M4 M5 M6 M7
 RC_LAYERS ?= $(RC_LAYERS_$(LEVEL))
 
+# layers whose mean is the placement estimate, as load.tcl sets it (the slice keeps the platform's value)
+RC_WIRE_LAYERS_rps_top := M6 M7
+RC_WIRE_LAYERS ?= $(RC_WIRE_LAYERS_$(LEVEL))
+
 # RC_SPEF=extract extracts the database in the session with the final stage's rules
 RC_EXTRACTED = $(if $(filter extract,$(RC_SPEF)),$(RC_DIR)/$(LEVEL).nets.spef,$(RC_SPEF))
 
@@ -22,7 +26,7 @@ rc-correlation: $(PLATFORM_DIR)/config.mk
 		status=$$?; grep -E '^rc_correlation: ' $(RC_DIR)/$(LEVEL).log; \
 		if [ $$status -ne 0 ]; then echo "rc-correlation: openroad ended with status $$status (see $(RC_DIR)/$(LEVEL).log)"; exit $$status; fi
 	scripts/rc_correlation.py --level $(LEVEL) --nets $(RC_DIR)/$(LEVEL).nets --spef $(RC_EXTRACTED) \
-		--layers "$(RC_LAYERS)" --output $(RC_DIR)/$(LEVEL).txt \
+		--layers "$(RC_LAYERS)" --wire-layers "$(RC_WIRE_LAYERS)" --output $(RC_DIR)/$(LEVEL).txt \
 		--source "database $(RC_DATABASE), parasitics $(RC_EXTRACTED), commit $(RC_COMMIT)"
 
 # each case must fail with its status and finding: a missing database or SPEF and a cut SPEF cannot be

@@ -9,6 +9,7 @@ CLASSES = (("short", 0.0, 20.0), ("medium", 20.0, 100.0), ("long", 100.0, math.i
 MIN_NETS = 20
 MIN_NET_LENGTH = 1.0
 MIN_MATCHED = 0.98
+WIRE_SHARE = 0.75
 
 CAP_UNITS = {"PF": 1e3, "FF": 1.0}
 RES_UNITS = {"KOHM": 1e3, "OHM": 1.0}
@@ -205,6 +206,7 @@ def main():
     parser.add_argument("--nets", required=True, help="per-net layer lengths that rc_correlation.tcl wrote")
     parser.add_argument("--spef", required=True)
     parser.add_argument("--layers", required=True, help="signal routing layers of the level")
+    parser.add_argument("--wire-layers", default="", help="layers whose mean the placement estimate takes")
     parser.add_argument("--source", default="", help="database, SPEF and commit, for the table's heading")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
@@ -267,14 +269,23 @@ def main():
             return 1
 
     # the placement estimate has one value for every layer and no vias, so it is fitted on the long nets,
-    # which are the ones that placement repair buffers, as their summed extraction over their summed length
+    # which are the ones that placement repair buffers, as their summed extraction over their summed length:
+    # on every long net, and on those that run mostly on the layers whose mean the level's estimate takes
     long_fitting = [net for net in fitting if length_class(net) == CLASSES[-1][0]]
-    if not long_fitting:
-        print(f"rc_correlation: FAIL no {CLASSES[-1][0]} net to fit the placement estimate on")
-        return 1
-    long_length = sum(net["length"] for net in long_fitting)
-    wire_fit = (sum(net["res"] for net in long_fitting) / long_length,
-                sum(net["cap"] for net in long_fitting) / long_length)
+    wire_groups = [("long nets", long_fitting)]
+    if arguments.wire_layers:
+        wire_layers = arguments.wire_layers.split()
+        share = lambda net: sum(net["lengths"].get(layer, 0.0) for layer in wire_layers) / net["length"]
+        wire_groups.append((f"long, {WIRE_SHARE:.0%} on {'+'.join(wire_layers)}",
+                            [net for net in long_fitting if share(net) >= WIRE_SHARE]))
+    wire_fits = []
+    for group_name, group in wire_groups:
+        if len(group) < MIN_NETS:
+            print(f"rc_correlation: FAIL {len(group)} fitting nets in the group '{group_name}', {MIN_NETS} needed")
+            return 1
+        length = sum(net["length"] for net in group)
+        wire_fits.append((group_name, group, sum(net["res"] for net in group) / length,
+                          sum(net["cap"] for net in group) / length))
 
     report = [f"{arguments.level}: per-layer R and C of the routed signal nets against their extraction"]
     if arguments.source:
@@ -297,11 +308,14 @@ def main():
         elif length > 0:
             report.append(f"{layer:<6} {direction[0]}  {res:7.2f}  estimate kept   {cap:6.4f}  estimate kept"
                           f"             {count:5d}  {length:7.0f}")
-    report.append(f"wire   -  {wire[0]:7.2f}  {wire_fit[0]:7.2f} {wire_fit[0] / wire[0]:6.3f}  "
-                  f"{wire[1]:6.4f}  {wire_fit[1]:6.4f} {wire_fit[1] / wire[1]:6.3f}              {len(long_fitting):5d}  "
-                  f"{sum(net['length'] for net in long_fitting):7.0f}")
-    report.append(f"(wire is the placement estimate, set_wire_rc -signal as the mean of both directions, fitted on the")
-    report.append(f"whole routed length of each {CLASSES[-1][0]} net with its vias)")
+    report.append("")
+    report.append("placement            est R    fit R  ratio   est C   fit C  ratio   nets   length")
+    report.append("                    ohm/um   ohm/um          fF/um   fF/um                     um")
+    for group_name, group, res, cap in wire_fits:
+        report.append(f"{group_name:<19} {wire[0]:7.2f}  {res:7.2f} {res / wire[0]:6.3f}  {wire[1]:6.4f}  {cap:6.4f} "
+                      f"{cap / wire[1]:6.3f}  {len(group):5d}  {sum(net['length'] for net in group):7.0f}")
+    report.append("(set_wire_rc -signal as the mean of both directions, fitted on the whole routed length of each net")
+    report.append("with its vias)")
     report.append("")
     report.append("vias: extraction takes each cut's resistance from the database, where set_layer_rc -via put it,")
     report.append("so the fit only separates via from wire resistance and checks that the two agree")
@@ -320,16 +334,16 @@ def main():
     report.append("Layer values are taken on each layer's routed length and, for R, with each via; placement values on")
     report.append("the whole routed length without vias, as placement estimates them on its Steiner length")
     placement = (dict.fromkeys(layer_values, wire[0]), dict.fromkeys(layer_values, wire[1]))
-    placement_fit = (dict.fromkeys(layer_values, wire_fit[0]), dict.fromkeys(layer_values, wire_fit[1]))
+    placement_fit = (dict.fromkeys(layer_values, wire_fits[0][2]), dict.fromkeys(layer_values, wire_fits[0][3]))
     models = (
         ("R", "res", "layer estimate", lambda net: predict(net, estimate_res)),
         ("R", "res", "layer fit", lambda net: predict(net, fitted_res)),
         ("R", "res", "wire estimate", lambda net: predict(net, placement[0])),
-        ("R", "res", "wire fit", lambda net: predict(net, placement_fit[0])),
+        ("R", "res", "wire long fit", lambda net: predict(net, placement_fit[0])),
         ("C", "cap", "layer estimate", lambda net: predict(net, estimate_cap)),
         ("C", "cap", "layer fit", lambda net: predict(net, fitted_cap)),
         ("C", "cap", "wire estimate", lambda net: predict(net, placement[1])),
-        ("C", "cap", "wire fit", lambda net: predict(net, placement_fit[1])),
+        ("C", "cap", "wire long fit", lambda net: predict(net, placement_fit[1])),
     )
     report.append("class    values              nets    sum   mean  |mean|     p5    p95  lowest, highest")
     for name, low, high in CLASSES + (("all", 0.0, math.inf),):
@@ -347,7 +361,8 @@ def main():
     for layer in layers:
         report.append(f"set_layer_rc -layer {layer} -resistance {fitted_res[layer] * 1e-3:.3e} "
                       f"-capacitance {fitted_cap[layer]:.3e}")
-    report.append(f"set_wire_rc -signal -resistance {wire_fit[0] * 1e-3:.3e} -capacitance {wire_fit[1]:.3e}")
+    for group_name, _, res, cap in wire_fits:
+        report.append(f"set_wire_rc -signal -resistance {res * 1e-3:.3e} -capacitance {cap:.3e} ({group_name})")
 
     text = "\n".join(report) + "\n"
     try:

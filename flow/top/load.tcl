@@ -66,25 +66,23 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 }
 
 # parasitics estimate
-# the clock tree is routed on M5 and above. The platform gives M8 and M9 no resistance, so the straps there
-# take the extraction rules' values
+# the long nets of the top cross the slices, where only M6 and M7 are free, and the clock tree is routed on M5
+# and above. The platform gives M8 and M9 no resistance, so the straps there take the extraction rules' values
 source $flow(SET_RC_TCL)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -signal -layers {M6 M7}
 set_wire_rc -clock -layer M5
 
 # signal layers fitted to the extraction of the routed top of ae01165 (make rc-correlation LEVEL=rps_top)
-# they follow the clock wire estimate, which keeps the platform's M5 because no clock net was fitted
+# they follow the wire estimates, which keep the platform's M5 to M7 because the clock nets were not fitted
+# and the placement value matches the long nets on M6 and M7 in capacitance
 set_layer_rc -layer M2 -resistance 2.974e-02 -capacitance 1.815e-01
 set_layer_rc -layer M3 -resistance 3.131e-02 -capacitance 1.555e-01
 set_layer_rc -layer M4 -resistance 1.802e-02 -capacitance 2.112e-01
 set_layer_rc -layer M5 -resistance 1.899e-02 -capacitance 1.701e-01
 set_layer_rc -layer M6 -resistance 1.188e-02 -capacitance 1.813e-01
 set_layer_rc -layer M7 -resistance 1.251e-02 -capacitance 1.303e-01
-
-# placement's one value, fitted on the whole length of the nets of 100 um and more in the same run. The mean of
-# M6 and M7 that it replaces left out the vias and the lower-layer ends of the long nets that cross the slices
-set_wire_rc -signal -resistance 2.012e-02 -capacitance 1.704e-01
 
 if {$tree_built} {
     estimate_parasitics -placement
