@@ -75,14 +75,14 @@ set_wire_rc -signal -layers {M6 M7}
 set_wire_rc -clock -layer M5
 
 # signal layers fitted to the extraction of the routed top of ae01165 (make rc-correlation LEVEL=rps_top)
-# they follow the wire estimates, which keep the platform's M5 to M7 because the clock nets were not fitted
-# and the placement value matches the long nets on M6 and M7 in capacitance
-set_layer_rc -layer M2 -resistance 2.974e-02 -capacitance 1.815e-01
-set_layer_rc -layer M3 -resistance 3.131e-02 -capacitance 1.555e-01
-set_layer_rc -layer M4 -resistance 1.802e-02 -capacitance 2.112e-01
-set_layer_rc -layer M5 -resistance 1.899e-02 -capacitance 1.701e-01
-set_layer_rc -layer M6 -resistance 1.188e-02 -capacitance 1.813e-01
-set_layer_rc -layer M7 -resistance 1.251e-02 -capacitance 1.303e-01
+# they follow the wire estimates, which keep the platform's M5 to M7: the clock nets were not fitted, and the
+# placement value is within 4% of the long nets that run on M6 and M7 in capacitance
+set_layer_rc -layer M2 -resistance 2.974e-02 -capacitance 1.824e-01
+set_layer_rc -layer M3 -resistance 3.131e-02 -capacitance 1.563e-01
+set_layer_rc -layer M4 -resistance 1.803e-02 -capacitance 2.104e-01
+set_layer_rc -layer M5 -resistance 1.899e-02 -capacitance 1.709e-01
+set_layer_rc -layer M6 -resistance 1.188e-02 -capacitance 1.722e-01
+set_layer_rc -layer M7 -resistance 1.251e-02 -capacitance 1.305e-01
 
 if {$tree_built} {
     estimate_parasitics -placement
