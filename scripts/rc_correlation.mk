@@ -1,6 +1,7 @@
 RC_DIR ?= build/rc_correlation
 RC_DATABASE ?= build/$(LEVEL)/6_final.odb
 RC_SPEF ?= build/$(LEVEL)/6_final.spef
+# the commit whose estimate settings the table reads, for its heading
 RC_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 # signal routing layers of each level, as its route stage sets them
@@ -27,7 +28,7 @@ rc-correlation: $(PLATFORM_DIR)/config.mk
 		if [ $$status -ne 0 ]; then echo "rc-correlation: openroad ended with status $$status (see $(RC_DIR)/$(LEVEL).log)"; exit $$status; fi
 	scripts/rc_correlation.py --level $(LEVEL) --nets $(RC_DIR)/$(LEVEL).nets --spef $(RC_EXTRACTED) \
 		--layers "$(RC_LAYERS)" --wire-layers "$(RC_WIRE_LAYERS)" --output $(RC_DIR)/$(LEVEL).txt \
-		--source "database $(RC_DATABASE), parasitics $(RC_EXTRACTED), commit $(RC_COMMIT)"
+		--source "database $(RC_DATABASE), parasitics $(RC_EXTRACTED), estimate of $(RC_COMMIT)"
 
 # each case must fail with its status and finding: a missing database or SPEF and a cut SPEF cannot be
 # read (status 2), and a level said to route on a layer that it leaves empty cannot be fitted (status 1).

@@ -207,7 +207,7 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--layers", required=True, help="signal routing layers of the level")
     parser.add_argument("--wire-layers", default="", help="layers whose mean the placement estimate takes")
-    parser.add_argument("--source", default="", help="database, SPEF and commit, for the table's heading")
+    parser.add_argument("--source", default="", help="database, SPEF and estimate, for the table's heading")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
