@@ -157,8 +157,8 @@ $(TOP)/5_eco.odb: $(TOP)/stamps/eco
 export TOP_SLICE_GDS := $(ROOT)/build/rps_slice/final.gds
 
 $(TOP)/stamps/final: $(TOP)/5_eco.odb FORCE
-	@$(STAMP) $@ "$(TOP_SETTINGS)" $(TOP_COMMON) flow/top/final.tcl flow/top/timing.tcl $(TOP)/5_eco.odb \
-		build/rps_slice/final.gds
+	@$(STAMP) $@ "$(TOP_SETTINGS)" $(TOP_COMMON) flow/top/final.tcl flow/top/stream.py scripts/gds_cells.py \
+		flow/top/timing.tcl $(TOP)/5_eco.odb build/rps_slice/final.gds
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final
 	TOP_CORNERS="WC BC TC" $(TOP_STAGE) final $(TOP)/5_eco.odb $@

@@ -19,28 +19,23 @@ foreach master $flow(FILL_CELLS) {
 write_verilog -remove_cells $physical_cells $stem.v
 
 # GDS from the DEF, the cells' GDS and the slice's GDS, which each u_slice_k instantiates as its child cell
-# the .lyt names its LEFs relative to the DEF's folder, or the streamed layout loses its vias. The
-# fakeregfile macros inside the slice have no GDS and stand as empty cells, as in the slice's own GDS
-set slice_gds [file normalize $::env(TOP_SLICE_GDS)]
+# the .lyt beside the DEF names its LEFs relative to the DEF's folder, or the streamed layout loses its
+# vias. The fakeregfile macros inside the slice have no GDS and stand as empty cells, as in the slice's GDS
+# the stream leaves out the slice's copies of the standard cells and of the vias that both levels use,
+# because KLayout adds up the shapes of a cell that it reads twice. It fails when a standard cell differs
+# from the library's GDS or a cell holds a duplicate that its source does not
 set lyt $stem.lyt
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $flow(KLAYOUT_TECH_FILE) \
     --output $lyt --reference-dir $folder \
     --lef-files {*}[lmap lef [concat $flow(TECH_LEF) $flow(SC_LEF) $flow(ADDITIONAL_LEFS)] {file normalize $lef}]
-set ::env(GDS_ALLOW_EMPTY) {fakeregfile_.*}
-set gds_files [concat [lmap gds $flow(GDS_FILES) {file normalize $gds}] $slice_gds]
-if {[catch {exec klayout -zz -rd design_name=rps_top -rd in_def=[file normalize $stem.def] \
-        -rd in_files=$gds_files -rd seal_file= -rd out_file=[file normalize $stem.gds] \
-        -rd tech_file=[file normalize $lyt] -rd layer_map= \
-        -r $::env(FLOW_HOME)/util/def2stream.py 2>@1} stream_log]} {
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+if {[catch {exec $python $script_dir/stream.py --def [file normalize $stem.def] \
+        --child [file normalize $::env(TOP_SLICE_GDS)] --allow-empty {fakeregfile_.*} \
+        --output [file normalize $stem.gds] {*}[lmap gds $flow(GDS_FILES) {file normalize $gds}] 2>@1} stream_log]} {
     puts $stream_log
     error "final: the GDS stream failed"
 }
 puts $stream_log
-foreach line [split $stream_log \n] {
-    if {[string match {\[ERROR\]*} $line] || ([string match {\[WARNING\]*} $line] && ![string match *GDS_ALLOW_EMPTY* $line])} {
-        error "final: stream reported $line"
-    }
-}
 
 # parasitics extracted with the platform's rules, and the timing they give
 define_process_corner -ext_model_index 0 X
