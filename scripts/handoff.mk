@@ -3,11 +3,13 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SLICE_ODB ?= build/rps_slice/6_final.odb
 HANDOFF_SLICE_GDS ?= build/rps_slice/6_final.gds
+HANDOFF_SLICE_DEF ?= build/rps_slice/6_final.def
 HANDOFF_SLICE_VARS ?= build/rps_slice/orfs.vars
 HANDOFF_SLICE_PARASITICS ?= build/signoff/rps_slice/parasitics
 HANDOFF_SLICE_VIEWS ?= build/rps_slice/views
 HANDOFF_TOP_ODB ?= build/rps_top/6_final.odb
 HANDOFF_TOP_GDS ?= build/rps_top/6_final.gds
+HANDOFF_TOP_DEF ?= build/rps_top/6_final.def
 HANDOFF_TOP_VARS ?= build/rps_top/orfs.vars
 HANDOFF_TOP_PARASITICS ?= build/signoff/rps_top/parasitics
 HANDOFF_CONSTRAINTS ?= constraints
@@ -24,10 +26,14 @@ HANDOFF_STA := sta -no_init -no_splash -exit
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 HANDOFF_RESULTS := ^(FAIL|gds|abstract|spef|liberty|layout|netlist|parasitics|constraints):
 
-HANDOFF_INPUTS = $(HANDOFF_SLICE_ODB) $(HANDOFF_SLICE_GDS) $(HANDOFF_SLICE_VARS) \
-	$(HANDOFF_TOP_ODB) $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_VARS) \
+HANDOFF_INPUTS = $(HANDOFF_SLICE_ODB) $(HANDOFF_SLICE_GDS) $(HANDOFF_SLICE_DEF) $(HANDOFF_SLICE_VARS) \
+	$(HANDOFF_TOP_ODB) $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_DEF) $(HANDOFF_TOP_VARS) \
 	$(HANDOFF_SLICE_VIEWS)/rps_slice.lef $(foreach role,slow typical fast,$(HANDOFF_SLICE_VIEWS)/rps_slice_$(role).lib) \
 	$(foreach level,rps_slice rps_top,$(foreach mode,func shift,$(HANDOFF_CONSTRAINTS)/$(level).$(mode).sdc))
+
+# read-back of the top's GDS, which also writes it, from the top's GDS, the slice's and the output. The
+# library's cell GDS and both DEF files are its sources
+handoff_gds = $(HANDOFF_PYTHON) scripts/handoff/gds.py $(1) $(2) $(3) $(HANDOFF_TOP_VARS) $(HANDOFF_TOP_DEF) $(HANDOFF_SLICE_DEF)
 
 # level, SLICE or TOP, and the folder of the views when not HANDOFF_DIR
 handoff_level = HANDOFF_LEVEL=$(1) HANDOFF_VARS=$(HANDOFF_$(2)_VARS) HANDOFF_ODB=$(HANDOFF_$(2)_ODB) \
@@ -141,8 +147,7 @@ handoff:
 
 # layout
 	cp $(HANDOFF_SLICE_GDS) $(HANDOFF_DIR)/rps_slice/rps_slice.gds
-	$(call handoff_session,rps_top.gds,$(HANDOFF_PYTHON) scripts/handoff/gds.py $(HANDOFF_TOP_GDS) $(HANDOFF_SLICE_GDS) \
-		$(HANDOFF_DIR)/rps_top/rps_top.gds)
+	$(call handoff_session,rps_top.gds,$(call handoff_gds,$(HANDOFF_TOP_GDS),$(HANDOFF_SLICE_GDS),$(HANDOFF_DIR)/rps_top/rps_top.gds))
 
 # abstracts and netlists
 	$(call handoff_session,rps_slice.abstract,$(call handoff_level,rps_slice,SLICE) \
@@ -188,6 +193,7 @@ handoff:
 # status of 2 or a Tcl error means that the check could not run. The cases take the views that
 # 'make handoff' wrote into HANDOFF_DIR, and the slice's where both levels take the same check
 HANDOFF_BAD = $(HANDOFF_DIR)/bad
+HANDOFF_LIBRARY_GDS = $(shell sed -n 's/^GDS_FILES: //p' $(HANDOFF_TOP_VARS))
 HANDOFF_GOOD = $(abspath $(HANDOFF_DIR))/rps_slice
 handoff_comma := ,
 
@@ -279,12 +285,21 @@ handoff-bad:
 # a slice's layout that is not the one in the top's GDS, and a top whose slice cell is empty, which is filled
 	@mkdir -p $(HANDOFF_BAD)/gds
 	$(HANDOFF_PYTHON) scripts/handoff/bad_gds.py missing_shape $(HANDOFF_GOOD)/rps_slice.gds $(HANDOFF_BAD)/gds/rps_slice.gds
-	$(call handoff_rejection,gds_slice,$(HANDOFF_PYTHON) scripts/handoff/gds.py $(HANDOFF_DIR)/rps_top/rps_top.gds \
-		$(HANDOFF_BAD)/gds/rps_slice.gds $(HANDOFF_BAD)/gds/rps_top.gds,differs from)
+	$(call handoff_rejection,gds_slice,$(call handoff_gds,$(HANDOFF_DIR)/rps_top/rps_top.gds,$(HANDOFF_BAD)/gds/rps_slice.gds,$(HANDOFF_BAD)/gds/rps_top.gds),differs from)
 	$(HANDOFF_PYTHON) scripts/handoff/bad_gds.py empty_slice $(HANDOFF_DIR)/rps_top/rps_top.gds $(HANDOFF_BAD)/gds/rps_top_empty.gds
 	@echo "handoff-bad: gds_merge"
-	@$(HANDOFF_PYTHON) scripts/handoff/gds.py $(HANDOFF_BAD)/gds/rps_top_empty.gds $(HANDOFF_GOOD)/rps_slice.gds \
-		$(HANDOFF_BAD)/gds/rps_top_merged.gds > $(HANDOFF_BAD)/gds_merge.log 2>&1 && grep -q '^gds: merged' $(HANDOFF_BAD)/gds_merge.log || \
+	@$(call handoff_gds,$(HANDOFF_BAD)/gds/rps_top_empty.gds,$(HANDOFF_GOOD)/rps_slice.gds,$(HANDOFF_BAD)/gds/rps_top_merged.gds) \
+		> $(HANDOFF_BAD)/gds_merge.log 2>&1 && grep -q '^gds: merged' $(HANDOFF_BAD)/gds_merge.log || \
 		{ echo "handoff-bad: the empty slice cell was not filled (see $(HANDOFF_BAD)/gds_merge.log)" >&2; exit 1; }
 	@grep '^gds:' $(HANDOFF_BAD)/gds_merge.log
+
+# a standard cell with one shape twice, and a wire of the top's own twice. The first must also fail the
+# check that the top's stream makes of its GDS
+	$(HANDOFF_PYTHON) scripts/handoff/bad_gds.py duplicate_cell_shape $(HANDOFF_DIR)/rps_top/rps_top.gds \
+		$(HANDOFF_BAD)/gds/rps_top_cell.gds
+	$(call handoff_rejection,gds_duplicate_cell,$(call handoff_gds,$(HANDOFF_BAD)/gds/rps_top_cell.gds,$(HANDOFF_GOOD)/rps_slice.gds,$(HANDOFF_BAD)/gds/rps_top_cell_copy.gds),duplicates beyond)
+	$(call handoff_rejection,gds_stream_cell,$(HANDOFF_PYTHON) scripts/gds_cells.py $(HANDOFF_BAD)/gds/rps_top_cell.gds \
+		$(HANDOFF_LIBRARY_GDS) --sources $(HANDOFF_TOP_DEF) $(HANDOFF_SLICE_DEF),differs from the library's)
+	$(HANDOFF_PYTHON) scripts/handoff/bad_gds.py duplicate_wire $(HANDOFF_DIR)/rps_top/rps_top.gds $(HANDOFF_BAD)/gds/rps_top_wire.gds
+	$(call handoff_rejection,gds_duplicate_wire,$(call handoff_gds,$(HANDOFF_BAD)/gds/rps_top_wire.gds,$(HANDOFF_GOOD)/rps_slice.gds,$(HANDOFF_BAD)/gds/rps_top_wire_copy.gds),duplicates beyond)
 	@echo "handoff-bad: every check rejected its bad view"
