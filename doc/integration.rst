@@ -351,6 +351,9 @@ Layout
 
 The top's final stage streams each slice's layout into the top's GDS, so ``rps_top.gds`` is copied as it was signed off.
 Its ``rps_slice`` cell must equal ``rps_slice.gds`` shape for shape, and a ``rps_slice`` cell that was streamed empty is filled from the slice's GDS.
+Each cell of ``rps_top.gds`` is defined once.
+The standard cells are taken from the kit's cell GDS, and the ``rps_slice`` cell refers by name to them and to the vias that both levels use instead of carrying copies of its own.
+Every standard cell equals the kit's cell shape for shape, including the shapes that the kit's GDS itself holds twice in some of its cells.
 The SRAM macros stand in both GDS files as empty cells named ``fakeregfile_128x64`` and ``fakeregfile_64x64``, because the kit gives them as LEF abstracts only.
 The chip must merge its own memory layout into these cells before DRC and LVS.
 
@@ -421,6 +424,9 @@ Each file is read back in a session of its own, and ``make handoff`` fails on an
 files                       read-back
 ==========================  ==================================================================================
 GDS and LEF                 The GDS has the level as its only top cell, and only the macros' cells are empty.
+                            Every standard cell equals the kit's, and no cell holds a shape or an instance
+                            more often than its source does (the kit's cell GDS or the level's DEF, whose
+                            router patches include a few duplicates).
                             The abstract's outline is the layout's, every pin lies on metal of its layer and
                             carries its name there, and every shape of the layout is under an obstruction or
                             a pin.
