@@ -27,8 +27,11 @@ def read_def(layout, path):
                 break
     if design is None:
         sys.exit(f"FAIL: {path} names no design")
+    technology_path = os.path.splitext(path)[0] + ".lyt"
+    if not os.path.exists(technology_path):
+        sys.exit(f"FAIL: {path} has no {technology_path} beside it")
     technology = db.Technology()
-    technology.load(os.path.splitext(path)[0] + ".lyt")
+    technology.load(technology_path)
     layout.read(path, technology.load_layout_options)
     for cell in layout.each_cell():
         if cell.name != design and not cell.name.startswith("VIA_") and not cell.name.endswith("_DEF_FILL"):
@@ -148,7 +151,10 @@ def duplicates(layout, sources):
 def check(path, layout, library, sources):
     failures = []
     matching, differences = compare(layout, library)
-    for difference in differences[:10]:
+    if differences:
+        failures.append(f"{len(differences)} of the {len(matching) + len(differences)} library cells in {path} differ"
+                        f" from the library's")
+    for difference in differences[:5]:
         failures.append(f"cell {difference} in {path} differs from the library's, shapes here/library")
     if not matching:
         failures.append(f"{path} holds no cell of the library")
