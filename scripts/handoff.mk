@@ -293,13 +293,16 @@ handoff-bad:
 		{ echo "handoff-bad: the empty slice cell was not filled (see $(HANDOFF_BAD)/gds_merge.log)" >&2; exit 1; }
 	@grep '^gds:' $(HANDOFF_BAD)/gds_merge.log
 
-# a standard cell with one shape twice, and a wire of the top's own twice. The first must also fail the
-# check that the top's stream makes of its GDS
+# a standard cell with one shape twice, and a wire of the top's own twice. The cell must also fail the
+# checks of the top's stream, in the slice's GDS that it reads and in the GDS that it writes
 	$(HANDOFF_PYTHON) scripts/handoff/bad_gds.py duplicate_cell_shape $(HANDOFF_DIR)/rps_top/rps_top.gds \
 		$(HANDOFF_BAD)/gds/rps_top_cell.gds
 	$(call handoff_rejection,gds_duplicate_cell,$(call handoff_gds,$(HANDOFF_BAD)/gds/rps_top_cell.gds,$(HANDOFF_GOOD)/rps_slice.gds,$(HANDOFF_BAD)/gds/rps_top_cell_copy.gds),duplicates beyond)
 	$(call handoff_rejection,gds_stream_cell,$(HANDOFF_PYTHON) scripts/gds_cells.py $(HANDOFF_BAD)/gds/rps_top_cell.gds \
 		$(HANDOFF_LIBRARY_GDS) --sources $(HANDOFF_TOP_DEF) $(HANDOFF_SLICE_DEF),differs from the library's)
+	$(HANDOFF_PYTHON) scripts/handoff/bad_gds.py duplicate_cell_shape $(HANDOFF_GOOD)/rps_slice.gds $(HANDOFF_BAD)/gds/rps_slice_cell.gds
+	$(call handoff_rejection,gds_stream_slice,$(HANDOFF_PYTHON) flow/top/stream.py --def $(HANDOFF_TOP_DEF) \
+		--child $(HANDOFF_BAD)/gds/rps_slice_cell.gds --output $(HANDOFF_BAD)/gds/rps_top_stream.gds $(HANDOFF_LIBRARY_GDS),differs from the one defined here)
 	$(HANDOFF_PYTHON) scripts/handoff/bad_gds.py duplicate_wire $(HANDOFF_DIR)/rps_top/rps_top.gds $(HANDOFF_BAD)/gds/rps_top_wire.gds
 	$(call handoff_rejection,gds_duplicate_wire,$(call handoff_gds,$(HANDOFF_BAD)/gds/rps_top_wire.gds,$(HANDOFF_GOOD)/rps_slice.gds,$(HANDOFF_BAD)/gds/rps_top_wire_copy.gds),duplicates beyond)
 	@echo "handoff-bad: every check rejected its bad view"
