@@ -23,9 +23,9 @@ sources = gds_cells.baseline(layout)
 for path in args.library:
     layout.read(path)
 
-# the child's GDS without its copies of the cells defined by now, the library's and the vias that both
-# DEF files define, which stay in it as empty cells of the same names. Reading a GDS adds its shapes to
-# each cell of the same name, so these copies would otherwise hold every shape twice
+# the child's GDS, in which its copies of the library's cells and of the vias that both DEF files define
+# are left empty under their names. Reading a GDS adds its shapes to each cell of the same name, so these
+# cells would otherwise hold every shape twice
 child = gds_cells.read(args.child)
 child_cells = args.output + ".child.gds"
 differences = gds_cells.strip(args.child, child_cells, layout)
