@@ -29,13 +29,13 @@ The read-back of ae01165 passes the same file.
 With the new stream, ``make top-final`` on the same routed database reran only the final stage.
 The DEF and netlist came out byte for byte as before, and the new GDS has the same 232 cells and equals the old one when duplicates are ignored.
 
-======================================================  ==================  ================
-duplicates in the top's GDS, counted once per cell      release 1.1 layout  new stream
-======================================================  ==================  ================
-all                                                     19,252 in 188 cells 361 in 46 cells
-beyond the sources                                      18,891 in 175 cells 0
-beyond the sources, counted in the flat layout          70,520,940          0
-======================================================  ==================  ================
+==================================================  ===================  ===============
+duplicates in the top's GDS, counted once per cell  release 1.1 layout   new stream
+==================================================  ===================  ===============
+all                                                 19,252 in 188 cells  361 in 46 cells
+beyond the sources                                  18,891 in 175 cells  0
+beyond the sources, counted in the flat layout      70,520,940           0
+==================================================  ===================  ===============
 
 The 361 that remain are the sources' own: 259 in 44 of the kit's cells and the 102 repeated router patches.
 ``signoff run signoff/rps_top.toml --only drc,lvs`` on the new GDS gave LVS pass (7 of 7) and DRC pass (3 of 3, on 194 of 966 windows), and ``make handoff`` and ``make handoff-bad`` passed.
