@@ -86,7 +86,8 @@ $(SLICE)/2_3_pdn.odb: $(SLICE)/stamps/pdn
 
 # placement and its check
 $(SLICE)/stamps/place: $(SLICE)/2_3_pdn.odb FORCE
-	@$(STAMP) $@ "$(SLICE_SETTINGS)" $(SLICE_COMMON) flow/scripts/place.tcl $(SLICE)/2_3_pdn.odb
+	@$(STAMP) $@ "$(SLICE_SETTINGS)" $(SLICE_COMMON) flow/scripts/place.tcl flow/scripts/spare.tcl \
+		$(SLICE)/2_3_pdn.odb
 
 $(SLICE)/3_place.odb: $(SLICE)/stamps/place
 	$(SLICE_STAGE) place $(SLICE)/2_3_pdn.odb $@

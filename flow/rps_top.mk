@@ -80,7 +80,7 @@ $(TOP)/2_3_pdn.odb: $(TOP)/stamps/pdn
 
 # placement and its check
 $(TOP)/stamps/place: $(TOP)/2_3_pdn.odb FORCE
-	@$(STAMP) $@ "$(TOP_SETTINGS)" $(TOP_COMMON) flow/top/place.tcl $(TOP)/2_3_pdn.odb
+	@$(STAMP) $@ "$(TOP_SETTINGS)" $(TOP_COMMON) flow/top/place.tcl flow/scripts/spare.tcl $(TOP)/2_3_pdn.odb
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
 	$(TOP_STAGE) place $(TOP)/2_3_pdn.odb $@

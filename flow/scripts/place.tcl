@@ -26,6 +26,35 @@ foreach master {fakeregfile_128x64 fakeregfile_64x64} {
     }
 }
 
+# spare cells on a grid over the rows, clear of the macros, their halos and the pin mouths
+source [file join $script_dir spare.tcl]
+set halo [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+set mouths {}
+foreach blockage $blockages {
+    set box [$blockage getBBox]
+    lappend mouths [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set forbidden $mouths
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend forbidden [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+spare_begin $mouths
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set cell_area [logic_area [$block getInsts]]
+set clock_net [[$block findBTerm clk] getNet]
+set enable_net [port_net $block scan_en]
+set points [spare_grid $core_box [spare_clusters_for $cell_area] $forbidden]
+foreach point $points {
+    insert_spare_cluster {*}$point $core_box NULL $clock_net $enable_net
+}
+puts [format "place: %d spare clusters of %.2f um2 beside %.1f um2 of cells, %.2f%%" [llength $points] \
+    [spare_cluster_area] $cell_area [expr {100.0 * [llength $points] * [spare_cluster_area] / $cell_area}]]
+
 # the padded cells fill about 60% of the free rows, so a target density just above it spreads them
 # evenly and leaves room near every macro pin for the tree and hold buffers
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
