@@ -3,7 +3,7 @@
 # resizer all take FIRM and LOCKED alike as fixed (odb's isFixed), so the cells get FIRM like the macros.
 # Every instance and net made here is named spare_, and the clusters are numbered across the level
 
-# one cluster, a tie cell besides
+# one cluster, beside its tie cell
 set spare_mix {SDFHx1 2 XOR2x1 1 AOI22x1 1 OAI22x1 1 NAND2x1 2 NOR2x1 2 BUFx2 1 INVx2 2}
 set spare_flavour L
 set spare_share 0.02
@@ -78,7 +78,7 @@ proc spare_grid {box count forbidden} {
     set width [expr {double($x1 - $x0)}]
     set height [expr {double($y1 - $y0)}]
     for {set tiles $count} {$tiles <= 50 * $count} {incr tiles} {
-        set columns [expr {max(1, round(sqrt($tiles * $width / $height)))}]
+        set columns [expr {max(1, min($tiles, round(sqrt($tiles * $width / $height))))}]
         set rows [expr {max(1, round(double($tiles) / $columns))}]
         set points {}
         for {set row 0} {$row < $rows} {incr row} {
@@ -219,6 +219,8 @@ proc spare_site {x y width bounds} {
 # a cluster near a point, inside the bounds and in the group if one is given. Every input is tied low by
 # the cluster's tie cell, but the flops' clock, scan enable and scan input. The flops' outputs get nets for
 # the scan chains, and the gates' outputs stay open
+# the flops take the clock net before the tree is built, so that the tree balances them like any register:
+# a metal-only change cannot rebalance the tree, and a flop hung on a leaf net later would undo its skew
 proc insert_spare_cluster {x y bounds group clock_net enable_net} {
     lassign [spare_layout] width rows
     lassign [spare_site $x $y $width $bounds] left bottom

@@ -4,6 +4,55 @@ source [file join $script_dir .. scripts scan.tcl]
 set_routing_layers -signal M2-$flow(MAX_ROUTING_LAYER) -clock M4-$flow(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-$flow(MAX_ROUTING_LAYER) 0.25
 
+# spare cells in every region of logic: in each fence, which they join, and in the register file strip,
+# which has no fence. The placer puts the register file and the configuration registers below the two middle
+# columns of slices, beside the AXI4-Lite pins, so the strip's clusters stand there
+source [file join $script_dir .. scripts spare.tcl]
+spare_begin {}
+set clock_net [[$block findBTerm clk] getNet]
+set enable_net [port_net $block scan_en]
+foreach group [$block getGroups] {
+    set boxes [[$group getRegion] getBoundaries]
+    if {[llength $boxes] != 1} {
+        error "place: the fence [$group getName] has [llength $boxes] boxes"
+    }
+    set box [lindex $boxes 0]
+    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set area [logic_area [$group getInsts]]
+    set points [spare_grid $bounds [spare_clusters_for $area] {}]
+    foreach point $points {
+        insert_spare_cluster {*}$point $bounds $group $clock_net $enable_net
+    }
+    puts [format "place: %d spare clusters in the fence %s beside %.1f um2 of cells" [llength $points] \
+        [$group getName] $area]
+}
+
+set core [$block getCoreArea]
+set south [tcl::mathfunc::min {*}[lmap inst [slices] {[$inst getBBox] yMin}]]
+set south_row [lsort -integer -index 0 [lmap inst [slices] {
+    set box [$inst getBBox]
+    if {[$box yMin] != $south} {
+        continue
+    }
+    list [$box xMin] [$box xMax]
+}]]
+set strip_top [expr {$south - round(1.08 * [$block getDbUnitsPerMicron])}]
+set strip [list [$core xMin] [$core yMin] [$core xMax] $strip_top]
+set middle [list [lindex $south_row 1 0] [$core yMin] [lindex $south_row 2 1] $strip_top]
+set area [logic_area [lmap inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} {
+        continue
+    }
+    set inst
+}]]
+set points [spare_grid $middle [spare_clusters_for $area] {}]
+foreach point $points {
+    insert_spare_cluster {*}$point $strip NULL $clock_net $enable_net
+}
+puts [format "place: %d spare clusters in the register file strip beside %.1f um2 of cells outside the fences" \
+    [llength $points] $area]
+puts [format "place: %d spare clusters of %.2f um2 in all" $spare_count [spare_cluster_area]]
+
 # global placement, with the skids and strips in their fences
 global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
 
