@@ -66,3 +66,47 @@ check-bad-inputs:
 		fi; \
 	done
 	@echo "check-bad-inputs: every check rejected its bad inputs"
+
+# spare cells of each level from its final database, or of the level given in LEVEL and ODB
+SPARE_MAP_DIR ?= build/spare_map
+SPARE_MAP_BAD := $(SPARE_MAP_DIR)/bad
+SPARE_MAP_SLICE ?= build/rps_slice/6_final.odb
+SPARE_MAP_TOP ?= build/rps_top/6_final.odb
+SPARE_MAP_DATABASES := $(if $(LEVEL),$(LEVEL):$(ODB),rps_slice:$(SPARE_MAP_SLICE) rps_top:$(SPARE_MAP_TOP))
+
+.PHONY: spare-map spare-map-bad
+
+spare-map:
+	@for spec in $(SPARE_MAP_DATABASES); do \
+		LEVEL=$${spec%%:*} ODB=$${spec#*:} SPARE_MAP_DIR=$(SPARE_MAP_DIR) \
+			$(CHECKS_OPENROAD) scripts/spare_map.tcl || exit $$?; \
+	done
+
+# each case breaks the spares in a copy of a final database, and must be rejected with status 1 and its
+# finding, and write no map, because status 2 means that the map could not be made
+define spare_map_rejection
+	@echo "spare-map-bad: $(1) $(2)"
+	@LEVEL=$(1) SPARE_MAP_GOOD=$(3) SPARE_MAP_FAULT=$(2) SPARE_MAP_BAD_ODB=$(SPARE_MAP_BAD)/$(1).$(2).odb \
+		$(CHECKS_OPENROAD) tests/cases/spare_map_faults.tcl > $(SPARE_MAP_BAD)/$(1).$(2).build.log 2>&1 || \
+		{ echo "spare-map-bad: could not make the $(1) $(2) case (see $(SPARE_MAP_BAD)/$(1).$(2).build.log)" >&2; exit 1; }
+	@LEVEL=$(1) ODB=$(SPARE_MAP_BAD)/$(1).$(2).odb SPARE_MAP_DIR=$(SPARE_MAP_BAD)/$(1).$(2) \
+		$(CHECKS_OPENROAD) scripts/spare_map.tcl > $(SPARE_MAP_BAD)/$(1).$(2).log 2>&1; \
+	status=$$?; rm -f $(SPARE_MAP_BAD)/$(1).$(2).odb; \
+	if [ $$status -ne 1 ] || ! grep FAIL $(SPARE_MAP_BAD)/$(1).$(2).log | grep -qF "$(4)" || \
+			[ -e $(SPARE_MAP_BAD)/$(1).$(2)/$(1).txt ]; then \
+		echo "spare-map-bad: the $(1) $(2) case gave status $$status or missed its finding (see $(SPARE_MAP_BAD)/$(1).$(2).log)" >&2; \
+		exit 1; \
+	fi
+	@grep FAIL $(SPARE_MAP_BAD)/$(1).$(2).log | grep -F "$(4)" | head -1
+endef
+
+spare-map-bad:
+	rm -rf $(SPARE_MAP_BAD)
+	mkdir -p $(SPARE_MAP_BAD)
+	@echo "spare-map-bad: the unchanged databases"
+	@$(MAKE) --no-print-directory spare-map SPARE_MAP_DIR=$(SPARE_MAP_BAD)/good LEVEL= > $(SPARE_MAP_BAD)/good.log 2>&1 || \
+		{ echo "spare-map-bad: an unchanged database fails (see $(SPARE_MAP_BAD)/good.log)" >&2; exit 1; }
+	$(call spare_map_rejection,rps_slice,region,$(SPARE_MAP_SLICE),region east rows has no spare cluster)
+	$(call spare_map_rejection,rps_slice,untied,$(SPARE_MAP_SLICE),spare_c3_nand2_0/B is not tied)
+	$(call spare_map_rejection,rps_top,region,$(SPARE_MAP_TOP),region merge has no spare cluster)
+	@echo "spare-map-bad: every bad database was rejected"

@@ -57,5 +57,7 @@ signoff-checks:
 	$(call signoff_step,ir-sum,$(MAKE) --no-print-directory ir-sum IR_TOP_REPORT=$(SIGNOFF_DIR)/rps_top/report.json IR_SLICE_REPORT=$(SIGNOFF_DIR)/rps_slice/report.json)
 	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	$(call signoff_step,array-map,$(MAKE) --no-print-directory array-map)
+	$(call signoff_step,spare-map,$(MAKE) --no-print-directory spare-map)
+	$(call signoff_step,spare-map-bad,$(MAKE) --no-print-directory spare-map-bad)
 	$(call signoff_step,withdrawn-shape,scripts/check_withdrawn_shape.sh build/rps_slice/1_synth.v build/rps_top/1_synth.v build/rps_top/6_final.v \
 		$(HANDOFF_DIR)/rps_slice/rps_slice.v $(HANDOFF_DIR)/rps_top/rps_top.v)
