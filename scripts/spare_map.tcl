@@ -63,7 +63,8 @@ proc inst_box {inst} {
 
 # region boxes, in um, as a dict of name to boxes
 # the slice's regions are its rows below the lowest macro and the bands of rows between the macro stacks,
-# west to east. The top's are its fences and the register file strip below the south row of slices
+# west to east. The top's are its fences and the register file strip, the part of the south strip below
+# the two middle columns of slices
 proc slice_regions {} {
     set core [inst_core]
     lassign $core core_x0 core_y0 core_x1 core_y1
@@ -110,17 +111,22 @@ proc top_regions {} {
                 [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
         }
     }
-    set south $core_y1
-    set slices 0
+    set slices {}
     foreach inst [$::block getInsts] {
         if {[[$inst getMaster] getName] eq "rps_slice"} {
-            set south [expr {min($south, [lindex [inst_box $inst] 1])}]
-            incr slices
+            lappend slices [inst_box $inst]
         }
     }
-    if {$slices != 8} {
-        error "the top has $slices slices, not 8"
+    if {[llength $slices] != 8} {
+        error "the top has [llength $slices] slices, not 8"
     }
+    set south [tcl::mathfunc::min {*}[lmap box $slices {lindex $box 1}]]
+    set south_row [lsort -real -index 0 [lmap box $slices {
+        if {[lindex $box 1] != $south} {
+            continue
+        }
+        set box
+    }]]
     foreach name {dispatcher merge} {
         if {![dict exists $regions $name]} {
             error "the top has no fence $name"
@@ -133,7 +139,8 @@ proc top_regions {} {
             }
         }
     }
-    dict set regions "register file strip" [list [list $core_x0 $core_y0 $core_x1 [expr {$south - $::halo}]]]
+    dict set regions "register file strip" [list [list [lindex $south_row 1 0] $core_y0 [lindex $south_row 2 2] \
+        [expr {$south - $::halo}]]]
     return $regions
 }
 
@@ -337,10 +344,11 @@ proc main {} {
         set total_area [expr {$total_area + $spare_area}]
         set total_logic [expr {$total_logic + $logic_area}]
         incr total_cells [lookup $region_cells $region 0]
-        lappend report [format "%-20s %8d %6d %10.2f %10.1f %6.2f%% %14.1f" $region \
+        set distance [lindex [lookup $farthest $region {0.0 {}}] 0]
+        lappend report [format "%-20s %8d %6d %10.2f %10.1f %6.2f%% %14s" $region \
             [llength [lookup $region_clusters $region {}]] [lookup $region_cells $region 0] \
             $spare_area $logic_area [expr {$logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0.0}] \
-            [lindex [lookup $farthest $region {0.0 {}}] 0]]
+            [expr {$distance == inf ? "-" : [format %.1f $distance]}]]
     }
     lappend report [format "%-20s %8d %6d %10.2f %10.1f %6.2f%%" $level [dict size $clusters] $total_cells \
         $total_area $total_logic [expr {100.0 * $total_area / $total_logic}]]
