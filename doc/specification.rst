@@ -355,6 +355,72 @@ slices in the top's core      76%                 8 x 8,717 um2 in 450.63 x 203.
 
 The slices keep rows 1.08 um away, so 5.94 um of rows remain in each channel between the slices of a row and 7.02 um between the rows.
 
+Spare cells
+-----------
+
+Both levels hold spare cells, so that a functional fix found late can be made in the metal layers alone.
+They stand in clusters, each of the cells below, all in the LVT flavour.
+
+============  =====  ============================================================================
+cell          count  use in a fix
+============  =====  ============================================================================
+``SDFHx1``    2      a flag or a counter bit, the design's own scan flip-flop (``QN`` only)
+``XOR2x1``    1      a counter bit or a compare
+``AOI22x1``   1      a 2:1 select with one of the inverters, since the library has no multiplexer
+``OAI22x1``   1      an enable or a select of the other polarity
+``NAND2x1``   2      an enable or a qualifier
+``NOR2x1``    2      an enable or a qualifier
+``BUFx2``     1      a delay or a repeater
+``INVx2``     2      a polarity, or the select of the AOI22
+``TIELOx1``   1      ties every input of the cluster low
+============  =====  ============================================================================
+
+The mix is chosen for the fixes that this design is most likely to need, in enables, selects, small counters and flags, and a cluster covers 1.78 um2.
+Drives are x1 and x2 only, since the dont-use list bars the smaller sizes.
+The flip-flops take LVT, the flavour of the design's flip-flops, and the gates take it too: a fix reaches a spare over a longer wire than synthesized logic would have, so it needs the faster gate, and an idle cluster leaks about 17 nW at TT, flip-flops included.
+No spare is SLVT.
+
+Every input of a cluster is tied low by its own tie cell, and the gates' outputs stay open.
+The flip-flops' ``D`` is tied low too, and their clock, scan enable and scan path are those of any register:
+
+* The clock is ``clk`` before the tree is built, so the tree builder balances the spares like every other register. A metal-only change cannot rebalance the tree, and a leaf net that gained a flip-flop and its stub later would lose the skew that sign-off verified.
+* The flip-flops are stitched into the scan chains by location with the other scan flip-flops. A spare that a fix takes into use keeps its scan path, so the chains need no new stitching in metal, and every spare flip-flop is shifted at manufacturing test.
+
+The place stage inserts the clusters before global placement, as fixed cells (``FIRM``), so that the placer and every later repair and legalization work around them.
+Global placement, detailed placement and the resizer take ``FIRM`` and ``LOCKED`` alike as fixed.
+Every instance and net of a cluster is named ``spare_c`` with the cluster's number, such as ``spare_c12_nand2_0``, the tie cell ``spare_c12_tielo`` and its net ``spare_c12_tie``.
+The synthesized netlists, the testbench, coverage and mutants do not see the spares.
+
+A region gets 2% of its cell area before placement in clusters, and at least one.
+In the slice the clusters stand on a grid of near-square tiles over the core, without the tiles whose centre falls on a macro, its halo or the first 2 um in front of its pins, and the grid is the coarsest that leaves the region's count.
+Each cluster takes the free place in the rows nearest its tile's centre.
+At the top each fence gets its own clusters on such a grid and holds them in its group: the dispatcher, each arrival and pull channel skid, and the merge and pacer strip.
+The register file strip has no fence.
+The placer puts the register file below the two middle columns of slices, beside the AXI4-Lite pins, and 458 of the 479 cells of the configuration registers (``u_core_config``) with it, while the other 21 stand in the channel between the rows beside the north row's ``cfg_`` pins.
+The strip's clusters therefore stand in a row under those two columns.
+
+================================================  =============  =============
+figure                                            ``rps_slice``  ``rps_top``
+================================================  =============  =============
+clusters                                          37             30
+spare cells (flip-flops)                          481 (74)       390 (60)
+spare area                                        65.8 um2       53.4 um2
+cell area at placement without spares             2,984 um2      2,349 um2
+spare area over that cell area                    2.2%           2.3%
+utilization after routing without / with spares   61.4% / 62.3%  --
+farthest logic cell from a cluster                12.8 um        see below
+================================================  =============  =============
+
+The slice's figures come from the layout of commit b8e9760 (``make slice-views``, then ``make spare-map`` and ``signoff run signoff/rps_slice.toml``), and the top's from its clock tree stage at the same commit (``make top-cts``, then ``make spare-map LEVEL=rps_top ODB=build/rps_top/4_cts.odb``).
+The cell areas without spares are those of the placed databases that ``make slice-place`` and ``make top-place`` built at ae01165, and utilization counts cells, taps and macros over the core, as sign-off does.
+At the top one cluster serves each channel skid, whose fence holds 52 to 75 um2 of cells at the clock tree stage, so the skids stand at 2.4% to 3.4% of their cells, the merge at 1.7%, the register file strip at 1.8% and the dispatcher at 1.0%.
+Every logic cell of a channel skid lies within 14.5 um of its fence's cluster, of the merge within 11.1 um and of the register file strip within 17.1 um, while the dispatcher's single cluster stands in the middle of a fence 71 um tall and reaches its farthest cell at 35.7 um.
+
+``make spare-map`` reads the final database of each level and writes the map of its spares into ``build/spare_map``: each cluster's region, place and cells, and the totals of each region and level.
+The slice's regions are its rows below the lowest macro and the three bands of rows between the macro stacks (window channel, lag channel and east rows), and the top's are its fences and the register file strip.
+The map fails when a region has no cluster, when an input of a spare is not tied (a flip-flop's clock, scan enable and scan input must be connected), when a spare is not fixed, or when a cluster of the top stands outside its region.
+``make spare-map-bad`` shows it rejecting copies of the final databases with the clusters of one region removed and with one input cut from its tie, and ``make signoff`` runs both.
+
 Model checking
 --------------
 
