@@ -66,7 +66,7 @@ proc inst_box {inst} {
 # west to east. The top's are its fences and the register file strip, the part of the south strip below
 # the two middle columns of slices
 proc slice_regions {} {
-    set core [inst_core]
+    set core [core_box]
     lassign $core core_x0 core_y0 core_x1 core_y1
     set stacks {}
     set lowest $core_y1
@@ -99,7 +99,7 @@ proc slice_regions {} {
 }
 
 proc top_regions {} {
-    lassign [inst_core] core_x0 core_y0 core_x1 core_y1
+    lassign [core_box] core_x0 core_y0 core_x1 core_y1
     set regions [dict create]
     foreach group [$::block getGroups] {
         set region [$group getRegion]
@@ -144,7 +144,7 @@ proc top_regions {} {
     return $regions
 }
 
-proc inst_core {} {
+proc core_box {} {
     set core [$::block getCoreArea]
     return [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {microns $value}]
 }
