@@ -144,8 +144,8 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 # hold repair on the routed database from extracted parasitics, one corner and mode a session, each of which
 # copies its input when it finds nothing to repair
 $(TOP)/stamps/eco: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ "$(TOP_SETTINGS)" $(TOP_COMMON) flow/top/eco.tcl flow/top/eco_route.tcl flow/top/extract.tcl \
-		flow/top/timing.tcl $(TOP)/5_route.odb
+	@$(STAMP) $@ "$(TOP_SETTINGS)" $(TOP_COMMON) flow/top/eco.tcl flow/top/eco_route.tcl flow/top/wire_ends.tcl \
+		flow/top/extract.tcl flow/top/timing.tcl $(TOP)/5_route.odb
 
 $(TOP)/5_eco.odb: $(TOP)/stamps/eco
 	TOP_CORNERS=BC $(TOP_STAGE) eco $(TOP)/5_route.odb $(TOP)/5_1_eco.odb

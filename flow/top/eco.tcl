@@ -82,41 +82,26 @@ proc clock_cells {} {
     return $cells
 }
 
-# the router can stop with DRT-1231 (a pin without an access point) on a net that the round did not touch
-# (the scan-enable pin of g_lane[2].u_merge_skid.spare_data[1] in every attempt, with the wires of 8,600
-# nets within 10 um of the changed cells removed). Each attempt is a session of its own on the globally
-# routed database, since a route again in the stopped session ended with 535 shorts and spacing faults that
-# no iteration mended. The second attempt removes the wires of every instance that the router named too
-# (it names several pins in one stop), and the third those of every signal net, with the guides kept
+# the changed nets are routed in a session of their own on the globally routed database, since a route in
+# the repair's session ended with 535 shorts and spacing faults that no iteration mended
 proc route_round {grt_odb routed_odb drc_report round} {
-    set named {}
-    foreach attempt {1 2 3} {
-        set unroute [expr {$attempt == 1 ? "" : ($attempt == 2 ? $named : "all")}]
-        set log $::stem.route$attempt.log
-        set status [catch {exec env STAGE_INPUT=$grt_odb STAGE_OUTPUT=$routed_odb ECO_UNROUTE=$unroute \
-            ECO_DRC_REPORT=$drc_report openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-            [file join $::script_dir eco_route.tcl] > $log 2>@1} message]
-        set file [open $log]
-        set text [read $file]
-        close $file
-        foreach line [regexp -all -inline -line {^eco route: .*$} $text] {
+    set log $::stem.route.log
+    set status [catch {exec env STAGE_INPUT=$grt_odb STAGE_OUTPUT=$routed_odb ECO_DRC_REPORT=$drc_report \
+        openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) [file join $::script_dir eco_route.tcl] \
+        > $log 2>@1} message]
+    set file [open $log]
+    set text [read $file]
+    close $file
+    foreach line [regexp -all -inline -line {^eco route: .*$} $text] {
+        puts $line
+    }
+    if {$status || ![file exists $routed_odb]} {
+        foreach line [regexp -all -inline -line {^\[ERROR.*$} $text] {
             puts $line
         }
-        if {!$status && [file exists $routed_odb]} {
-            puts "eco: round $round routed in attempt $attempt"
-            return
-        }
-        set names {}
-        foreach {match name} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text] {
-            lappend names $name
-        }
-        if {![llength $names]} {
-            error "detailed routing stopped in attempt $attempt, see $log"
-        }
-        set named [lsort -unique [concat $named $names]]
-        puts "eco: round $round: detailed routing stopped with DRT-1231 on [join $names {, }] in attempt $attempt"
+        error "detailed routing of round $round stopped, see $log"
     }
-    error "detailed routing stopped with DRT-1231 in every attempt"
+    puts "eco: round $round routed"
 }
 
 # the fence rule of the other stages, for the round's new cells only: joining a locked cell of the route
@@ -157,8 +142,7 @@ proc repair_round {round} {
         dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
 
-    # slew and capacitance on the extracted wires, where they miss, then setup, then hold. The design
-    # repair once stopped the router with DRT-1231 beside its buffers; route_round now routes past that
+    # slew and capacitance on the extracted wires, where they miss, then setup, then hold
     if {[design_misses]} {
         repair_design -slew_margin 20 -cap_margin 10
     }
@@ -168,8 +152,7 @@ proc repair_round {round} {
     # the cells that the repair left alone are locked while the new and resized ones are legalized, since
     # a moved register takes its clock wire with it, and a moved clock cell its branch. Where that finds no
     # room, the clock tree's cells and the registers stay locked, and only then may every cell move
-    # new cells keep a site from their neighbours: a hold buffer that abutted a register left its scan
-    # enable pin without an access point for the router (DRT-1231)
+    # new cells keep a site from their neighbours, which leaves the router room to reach their pins
     set added {}
     set added_insts {}
     foreach inst [$::block getInsts] {

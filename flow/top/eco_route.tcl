@@ -2,32 +2,10 @@ source [file join [file dirname [info script]] load.tcl]
 
 set_routing_layers -signal M2-$flow(MAX_ROUTING_LAYER) -clock M4-$flow(MAX_ROUTING_LAYER)
 
-# wires removed ahead of the route: the signal nets of the named instances, or of every cell, clock nets
-# aside, since the tree's latencies rest on their wires
-proc unroute {net} {
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        return 1
-    }
-    return 0
-}
-set removed 0
-if {$::env(ECO_UNROUTE) eq "all"} {
-    foreach net [$block getNets] {
-        incr removed [unroute $net]
-    }
-} else {
-    foreach name $::env(ECO_UNROUTE) {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "eco route: $name is not in the database"
-        }
-        foreach iterm [$inst getITerms] {
-            incr removed [unroute [$iterm getNet]]
-        }
-    }
-}
-puts "eco route: $removed more signal nets lose their wires ($::env(ECO_UNROUTE))"
+# truncated wire ends on pins, which stop the incremental route with DRT-1231
+source [file join $script_dir wire_ends.tcl]
+lassign [extend_split_ends $block] ends nets
+puts "eco route: $ends split wire ends on pins of $nets nets take the default extension"
 
 set drc_report $::env(ECO_DRC_REPORT)
 pin_access
