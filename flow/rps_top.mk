@@ -133,13 +133,68 @@ $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 	TOP_MODE=shift $(TOP_STAGE) hold $(TOP)/4_3_hold.odb $@
 	$(call top_timing,$@)
 
-# routing, with fill after the detailed route
-$(TOP)/stamps/route: $(TOP)/4_cts.odb FORCE
-	@$(STAMP) $@ "$(TOP_SETTINGS)" $(TOP_COMMON) flow/top/route.tcl flow/top/timing.tcl $(TOP)/4_cts.odb
+# global route, then slew, capacitance, setup and hold repaired on its parasitics, one corner and mode a
+# session, since with several corners loaded the divided clock takes the slow corner's latency up to its gate
+# at the others. Each step writes its database, so that a change reruns the steps from there on
+$(TOP)/stamps/grt: $(TOP)/4_cts.odb FORCE
+	@$(STAMP) $@ "$(TOP_SETTINGS)" $(TOP_COMMON) flow/top/global_route.tcl $(TOP)/4_cts.odb
+
+$(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
+	TOP_CORNERS=WC $(TOP_STAGE) global_route $(TOP)/4_cts.odb $@
+
+define top_route_repair
+$(TOP)/stamps/route_$(1): $(4) FORCE
+	@$$(STAMP) $$@ "$$(TOP_SETTINGS)" $$(TOP_COMMON) flow/top/route_repair.tcl $(4)
+
+$(TOP)/5_$(1)_$(2)_$(3).odb: $(TOP)/stamps/route_$(1)
+	TOP_MODE=$(2) TOP_CORNERS=$(3) $$(TOP_STAGE) route_repair $(4) $$@
+endef
+$(eval $(call top_route_repair,2,func,WC,$(TOP)/5_1_grt.odb))
+$(eval $(call top_route_repair,3,func,BC,$(TOP)/5_2_func_WC.odb))
+$(eval $(call top_route_repair,4,shift,BC,$(TOP)/5_3_func_BC.odb))
+$(eval $(call top_route_repair,5,func,TC,$(TOP)/5_4_shift_BC.odb))
+$(eval $(call top_route_repair,6,shift,TC,$(TOP)/5_5_func_TC.odb))
+TOP_GLOBAL_ROUTED := $(TOP)/5_6_shift_TC.odb
+
+# timing of a stage's database at every corner in each mode, each a session
+define top_timing_session
+	$(4) TOP_MODE=$(2) TOP_CORNERS=$(3) $(TOP_STAGE) $(5) $(1) $(basename $(1)).$(2)_$(3).$(5)
+
+endef
+top_timing_corners = $(foreach mode,func shift,$(foreach corner,WC BC TC,$(call top_timing_session,$(1),$(mode),$(corner),$(2),$(3))))
+
+# detailed routing starts only when the repaired global route meets setup and comes within the floor of
+# meeting hold in every mode and at every corner, each a session, since the ECO is meant only to finish
+# what extraction adds
+TOP_HOLD_FLOOR := -5
+$(TOP)/stamps/route_judge: $(TOP_GLOBAL_ROUTED) FORCE
+	@$(STAMP) $@ "$(TOP_SETTINGS) floor $(TOP_HOLD_FLOOR)" $(TOP_COMMON) flow/top/route_judge.tcl $(TOP_GLOBAL_ROUTED)
+
+$(TOP)/5_6_judged: $(TOP)/stamps/route_judge
+	$(call top_timing_corners,$(TOP_GLOBAL_ROUTED),TOP_HOLD_FLOOR=$(TOP_HOLD_FLOOR),route_judge)
+	echo "$(TOP_GLOBAL_ROUTED) within the hold floor of $(TOP_HOLD_FLOOR) ps" > $@
+
+# the judgement must stop the flow on the global route before its repairs, whose hold at the fast corner
+# misses by more than the floor
+.PHONY: top-route-judge-bad
+top-route-judge-bad: $(TOP)/5_1_grt.odb
+	mkdir -p $(TOP)/judge_bad
+	-TOP_HOLD_FLOOR=$(TOP_HOLD_FLOOR) TOP_MODE=func TOP_CORNERS=BC $(TOP_STAGE) route_judge $(TOP)/5_1_grt.odb \
+		$(TOP)/judge_bad/5_1_grt.func_BC.route_judge
+	@test ! -e $(TOP)/judge_bad/5_1_grt.func_BC.route_judge && \
+		grep -q 'route judge: func at BC misses' $(TOP)/judge_bad/logs/5_1_grt.func_BC.route_judge.log || \
+		{ echo "top-route-judge-bad: the unrepaired global route was not rejected"; exit 1; }
+	@echo "top-route-judge-bad: the unrepaired global route was rejected"
+
+# detailed route with fill, then its extraction, from which its timing is read
+$(TOP)/stamps/route: $(TOP_GLOBAL_ROUTED) $(TOP)/5_6_judged FORCE
+	@$(STAMP) $@ "$(TOP_SETTINGS)" $(TOP_COMMON) flow/top/route.tcl flow/top/extract.tcl flow/top/timing.tcl \
+		$(TOP_GLOBAL_ROUTED)
 
 $(TOP)/5_route.odb: $(TOP)/stamps/route
-	$(TOP_STAGE) route $(TOP)/4_cts.odb $@
-	$(call top_timing,$@)
+	$(TOP_STAGE) route $(TOP_GLOBAL_ROUTED) $@
+	$(TOP_STAGE) extract $@ $(TOP)/5_route.spef
+	$(call top_timing_corners,$@,,timing)
 
 # hold repair on the routed database from extracted parasitics, one corner and mode a session, each of which
 # copies its input when it finds nothing to repair
