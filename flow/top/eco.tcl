@@ -85,7 +85,8 @@ proc clock_cells {} {
 # the changed nets are routed in a session of their own on the globally routed database, since a route in
 # the repair's session ended with 535 shorts and spacing faults that no iteration mended
 proc route_round {grt_odb routed_odb drc_report round} {
-    set log $::stem.route.log
+    set log $::stem.route$round.log
+    set start [clock seconds]
     set status [catch {exec env STAGE_INPUT=$grt_odb STAGE_OUTPUT=$routed_odb ECO_DRC_REPORT=$drc_report \
         openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) [file join $::script_dir eco_route.tcl] \
         > $log 2>@1} message]
@@ -101,7 +102,7 @@ proc route_round {grt_odb routed_odb drc_report round} {
         }
         error "detailed routing of round $round stopped, see $log"
     }
-    puts "eco: round $round routed"
+    puts [format "eco: round %d routed in %.1f min" $round [expr {([clock seconds] - $start) / 60.0}]]
 }
 
 # the fence rule of the other stages, for the round's new cells only: joining a locked cell of the route
