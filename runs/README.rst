@@ -45,12 +45,18 @@ top     788d87b    --       sign-off, clean        +91.3     0          +5.6    
 top     75b6a29    --       ECO, detailed route    +93.5     0          +3.5      0         0      --          13,072     ``rps_top/09_slew_eco.rst``
 slice   75b6a29    40       sign-off, clean        +24.4     0          +7.8      0         0      5,104       18,861     ``rps_top/09_slew_eco.rst``
 top     75b6a29    --       sign-off, clean        +91.8     0          +5.1      0         0      --          13,072     ``rps_top/09_slew_eco.rst``
+top     6493991    --       global route, repair   +19.0     0          +5.9      0         --     --          13,072     README, Release 1.2
+top     6493991    --       ECO, detailed route    +59.1     0          +5.6      0         0      --          13,072     README, Release 1.2
+slice   b8e9760    40       sign-off, spares       +53.7     0          +6.2      0         0      --          18,861     README, Release 1.2
+top     b8e9760    --       sign-off, spares       +74.9     0          -41.9     --        --     --          13,072     README, Release 1.2
 ======  =========  =======  =====================  ========  =========  ========  ========  =====  ==========  =========  =====================================
 
 Area is the synthesized cell and macro area, or after the clock tree the design area that OpenROAD reports; cells are the synthesized instances, macros included.
 Hold is the worst hold slack at the FF corner after the clock tree.
 Overflow is the global router's count of overflowing edges on the placed database; for the top's tree-stage rows it is that of a three-iteration probe of global routing on the tree stage's database.
 The top's rows from detailed route on take setup at SS and hold at FF from parasitics extracted by the platform's rules; the ECO row's hold is that after its FF round.
-The slice's clean-clone row is a rebuild of the unchanged slice from an empty build folder, whose DEF and views equal those of 2b0cfde bit for bit, so its figures are that run's; the top's global-route row takes setup with both corners loaded.
+The slice's clean-clone row is a rebuild of the unchanged slice from an empty build folder, whose DEF and views equal those of 2b0cfde bit for bit, so its figures are that run's; the top's global-route row of 788d87b takes setup with both corners loaded.
+The rows of 6493991 are the release 1.1 design (built from an empty folder at ae01165) taken from its tree stage through the reworked route stage and ECO; its global-route row gives setup at SS and hold at FF, each in a session of its own.
+The rows of b8e9760 carry the spare cells, with the route and ECO stages of release 1.1.
 
 Each level's ``report_excerpts.txt`` holds the worst setup path at SS and hold path at FF in each mode, the static IR drop and the final global-routing congestion of its last full sign-off run, as ``scripts/report_excerpts.py`` writes them from that run's reports.

@@ -7,7 +7,8 @@ The block is `rps_top`, with eight hardened `rps_slice` partitions of 256 source
 
 ![rps_top after routing](runs/rps_top/routed.png)
 
-Both levels are signed off.
+Release 1.1 (75b6a29) signs off both levels.
+The commits after it carry the changes of release 1.2 (spare cells at both levels, a route stage that repairs hold and slew before detailed routing, an ECO route that no longer stops with DRT-1231, a merged GDS that defines each cell once, and the pull queue depth guard in the RTL), which have not yet been built and signed off together; see Release 1.2 below.
 `make signoff` in a clean clone of 75b6a29 gives `rps_slice` SIGNOFF PASS and `rps_top` SIGNOFF PASS, and every project check passes: scan shift through every chain, four-state reset, flat timing in both modes at SS and FF, SLVT share, floorplan, outline and channels, IR sum, hand-off views, array map and the withdrawn shape.
 That clone's build folder was filled from an empty one in the previous pass, and at 75b6a29 `make` redid the top's ECO, final stage and every sign-off step, because the ECO script was the only input whose content had changed.
 The last open item, 24 pins over the 320 ps slew limit at SS, was closed by letting slew misses on the extracted wires start an ECO round with design repair ([runs/rps_top/09_slew_eco.rst](runs/rps_top/09_slew_eco.rst)).
@@ -96,6 +97,21 @@ writes into `build/handoff`, from the final databases and the sign-off run's par
 Each view is read back once (GDS with LEF in KLayout, Liberty in OpenSTA, netlists linked with their SPEF, SDCs on the final netlists with every object found), and `make handoff-bad` shows each read-back rejecting a broken view.
 `make array-map` writes the map of each logical array to its macros into `build/handoff/array_map`, traced from the final slice netlist, and `make array-map-bad` shows it rejecting broken databases.
 The doc/integration.rst notes describe each file.
+
+## Release 1.2, in progress
+
+Release 1.2 keeps the RTL, limits and targets of release 1.1 and makes the block a base for metal-only changes.
+Each change below has landed and was run on its own level or stage, but no `make signoff` from an empty build folder has yet been made with all of them, so none of the figures in the targets table comes from release 1.2.
+
+| change | what was run | result |
+|---|---|---|
+| spare cells, 2% of each level's cell area, fixed before global placement, tied low, flops clocked by the tree and on the scan chains ([doc/specification.rst](doc/specification.rst), Spare cells) | slice and top built at b8e9760 with the route and ECO stages of release 1.1, then `signoff run` of each level | slice: every check passes but `record` (cell area +2.1%, wire length +2.1%, setup +53.7 ps against +24.4 ps); top: hold misses at FF (-41.9 ps) and TT (-20.5 ps) after the old ECO |
+| `make spare-map`, `make spare-map-bad` | same build | 37 clusters and 481 cells in the slice, 30 and 390 at the top; the bad databases are rejected |
+| route stage: slew, capacitance, setup and hold repaired on global-route parasitics one corner and mode a session, judged before detailed routing | `make top-eco` at 6493991 on the release 1.1 design, from its tree stage | the route stage added 634 hold buffers and 925 design-repair buffers in its five sessions and came within 5.3 ps of hold at every corner and mode at global route; the ECO's FF round added 4 hold buffers, the SS round 87 buffers and 59 resizes for 25 slew pins that only extraction shows, the shift round 13 hold buffers (309 hold and 92 design-repair buffers at 75b6a29) |
+| ECO route: split wire ends on pins take the default extension, so the incremental route no longer stops with DRT-1231 | same run | each round routed only its own nets, in its first attempt, in 11.2, 13.4 and 10.2 min (the ECO took about 45 min, against 1 h 44 min at 75b6a29) |
+| layer values of the estimate fitted to extraction at both levels ([runs/rc_correlation.rst](runs/rc_correlation.rst)) | `make rc-correlation` on both levels of ae01165 | held-out resistance error from +11.2% / +16.2% to -1.2% / -0.6%; capacitance was already within 1% on average |
+| top GDS with each cell defined once; the read-back fails on a duplicate beyond its source's ([runs/rps_top/12_gds_merge.rst](runs/rps_top/12_gds_merge.rst)) | final stage and `make handoff`, `make handoff-bad` on the ae01165 layout | the release 1.1 layout is rejected; the new GDS holds no duplicate beyond the sources, and sign-off DRC and LVS pass on it |
+| pull queue depth outside 16 to 40 stops elaboration ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) | `make depth-range` in CI, bench, coverage and mutants of both levels | fails at 8 and 48 in Yosys, Icarus and Verilator; mutants and coverage unchanged |
 
 ## Release 1.1
 
