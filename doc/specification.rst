@@ -394,7 +394,9 @@ The synthesized netlists, the testbench, coverage and mutants do not see the spa
 A region gets 2% of its cell area before placement in clusters, and at least one.
 In the slice the clusters stand on a grid of near-square tiles over the core, without the tiles whose centre falls on a macro, its halo or the first 2 um in front of its pins, and the grid is the coarsest that leaves the region's count.
 Each cluster takes the free place in the rows nearest its tile's centre.
-At the top each fence gets its own clusters on such a grid and holds them in its group: the dispatcher, each arrival and pull channel skid, and the merge and pacer strip.
+At the top each fence gets its own clusters on such a grid: the dispatcher, each arrival and pull channel skid, and the merge and pacer strip.
+The clusters join no fence's group, since fixed members of a group stopped the ECO's legalization (DPL-0017), and a fixed cell stays inside its fence without one.
+The spare-cell map finds a cluster's fence by its place.
 The register file strip has no fence.
 The placer puts the register file below the two middle columns of slices, beside the AXI4-Lite pins, and 458 of the 479 cells of the configuration registers (``u_core_config``) with it, while the other 21 stand in the channel between the rows beside the north row's ``cfg_`` pins.
 The strip's clusters therefore stand in a row under those two columns.

@@ -165,11 +165,18 @@ proc region_at {point} {
     return [list $nearest $nearest_distance]
 }
 
-# the region of a top cell: its fence, else the strip if it stands there, else none
+# the region of a top cell: the fence it stands in, else the strip if it stands there, else none. The
+# spares join no fence's group, so the fence is found by place
 proc top_region_of {inst point} {
-    set group [$inst getGroup]
-    if {$group ne "NULL"} {
-        return [$group getName]
+    dict for {name boxes} $::regions {
+        if {$name eq "register file strip"} {
+            continue
+        }
+        foreach box $boxes {
+            if {[inside $point $box]} {
+                return $name
+            }
+        }
     }
     foreach box [dict get $::regions "register file strip"] {
         if {[inside $point $box]} {

@@ -188,7 +188,8 @@ proc join_fences {} {
     while {$joined} {
         set joined 0
         foreach inst [$::block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [dict exists $far $inst]} {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed]
+                || [dict exists $far $inst]} {
                 continue
             }
             set dummy [dummy_load $inst]

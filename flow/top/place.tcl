@@ -4,8 +4,8 @@ source [file join $script_dir .. scripts scan.tcl]
 set_routing_layers -signal M2-$flow(MAX_ROUTING_LAYER) -clock M4-$flow(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-$flow(MAX_ROUTING_LAYER) 0.25
 
-# spare cells in every region of logic: in each fence, which they join, and in the register file strip,
-# which has no fence. The placer puts the register file and the configuration registers below the two middle
+# spare cells in every region of logic: in each fence and in the register file strip, which has no fence.
+# They join no fence's group, since fixed members of a group stopped the ECO's legalization (DPL-0017). The placer puts the register file and the configuration registers below the two middle
 # columns of slices, beside the AXI4-Lite pins, so the strip's clusters stand there
 source [file join $script_dir .. scripts spare.tcl]
 spare_begin {}
@@ -21,7 +21,7 @@ foreach group [$block getGroups] {
     set area [logic_area [$group getInsts]]
     set points [spare_grid $bounds [spare_clusters_for $area] {}]
     foreach point $points {
-        insert_spare_cluster {*}$point $bounds $group $clock_net $enable_net
+        insert_spare_cluster {*}$point $bounds NULL $clock_net $enable_net
     }
     puts [format "place: %d spare clusters in the fence %s beside %.1f um2 of cells" [llength $points] \
         [$group getName] $area]
