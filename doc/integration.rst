@@ -273,6 +273,19 @@ The shift constraints set ``clk`` to 10 ns and give every data port 2.5 ns.
 ``make scan-shift`` shifts a flush pattern (0011 repeated), then all zeros, all ones and zeros again through every chain of the final databases in simulation, with both resets released, and checks every bit at every ``scan_out``.
 No capture-mode constraints, test patterns or fault coverage figures are part of the design or the hand-off.
 
+The table gives the chains of release 1.1.
+From release 1.2 the spare flip-flops (two in each spare cluster) are on the chains too, stitched by location with the others, so every chain is longer and its inversion follows its new length.
+In the build of b8e9760 the slice's chains held 2,173 flops (inverting) and 2,172 (not inverting), and the top's 1,952 and 1,953; the figures of release 1.2 will be those of its final databases.
+
+Spare cells
+-----------
+
+From release 1.2 both levels hold spare cells for a late fix in metal only: 37 clusters in each slice and 30 at the top, each of two scan flip-flops, an XOR2, an AOI22, an OAI22, two NAND2, two NOR2, a buffer, two inverters and a tie-low cell (specification, Spare cells).
+They are fixed, named with the prefix ``spare_c``, tied low at every input, and their flip-flops are clocked from the tree and on the scan chains.
+Nothing at the boundary changes: ports, pins, outline, supply, clocks and budgets are those of release 1.1.
+The spares appear in the hand-off netlists, DEF and GDS like any other cell, and their flip-flops add to the registers that the timing views and the power figure count.
+``make spare-map`` writes the map of the spares of each level into ``build/spare_map``.
+
 Conditions of use
 -----------------
 
