@@ -18,19 +18,19 @@ Causes
 Each candidate was tested alone on the reference build of 75b6a29 (its ``4_cts.odb``, the same stage's commands up to global routing, and its routed database), in probe sessions that load the stage's own ``load.tcl`` and change one thing at a time.
 The probe scripts and their logs stay in the build folder and are not committed.
 
-===============================================  ==============  ==================  ===================
-probe (reference build, functional mode)         corners loaded  hold at FF (WNS)    hold at FF (TNS)
-===============================================  ==============  ==================  ===================
-tree stage's database, placement estimate        FF              +10.0 ps            0
-same                                             SS and FF       -243.1 ps           -51.8 ns
-global route before repair, its estimate         SS and FF       -248.8 ps           -53.4 ns
-same                                             FF              -16.8 ps            -0.78 ns
-same, clock nets from the placement estimate     FF              +4.7 ps             0
-same, clock nets from the global route only      FF              -16.7 ps            -0.96 ns
-routed database, placement estimate              FF              -4.3 ps             -4.4 ps
-routed database, global route it was routed on   FF              -19.3 ps            -0.92 ns
-routed database, extracted                       FF              -15.0 ps            -0.35 ns
-===============================================  ==============  ==================  ===================
+==============================================  ==============  ================  ================
+probe (reference build, functional mode)        corners loaded  hold at FF (WNS)  hold at FF (TNS)
+==============================================  ==============  ================  ================
+tree stage's database, placement estimate       FF              +10.0 ps          0
+same                                            SS and FF       -243.1 ps         -51.8 ns
+global route before repair, its estimate        SS and FF       -248.8 ps         -53.4 ns
+same                                            FF              -16.8 ps          -0.78 ns
+same, clock nets from the placement estimate    FF              +4.7 ps           0
+same, clock nets from the global route only     FF              -16.7 ps          -0.96 ns
+routed database, placement estimate             FF              -4.3 ps           -4.4 ps
+routed database, global route it was routed on  FF              -19.3 ps          -0.92 ns
+routed database, extracted                      FF              -15.0 ps          -0.35 ns
+==============================================  ==============  ================  ================
 
 **Corners in one session.**
 This is almost all of the -248.7 ps.
@@ -63,18 +63,18 @@ Fix
 
 The route stage is now a chain of sessions, each of which writes its database, so that a change reruns the chain from the session that changed.
 
-==================  ===============  ===========================================================
-database            corner, mode     work
-==================  ===============  ===========================================================
-``5_1_grt``         SS, func         pin access and global route
-``5_2_func_WC``     SS, func         design repair in up to three passes, setup, hold
-``5_3_func_BC``     FF, func         design repair, hold
-``5_4_shift_BC``    FF, shift        design repair, hold
-``5_5_func_TC``     TT, func         design repair, hold
-``5_6_shift_TC``    TT, shift        design repair, hold
-judgement           every corner     six sessions on ``5_6_shift_TC``, each with one corner
-``5_route``         --               detailed route and fill, then extraction and timing
-==================  ===============  ===========================================================
+================  ============  ======================================================
+database          corner, mode  work
+================  ============  ======================================================
+``5_1_grt``       SS, func      pin access and global route
+``5_2_func_WC``   SS, func      design repair in up to three passes, setup, hold
+``5_3_func_BC``   FF, func      design repair, hold
+``5_4_shift_BC``  FF, shift     design repair, hold
+``5_5_func_TC``   TT, func      design repair, hold
+``5_6_shift_TC``  TT, shift     design repair, hold
+judgement         every corner  six sessions on ``5_6_shift_TC``, each with one corner
+``5_route``       --            detailed route and fill, then extraction and timing
+================  ============  ======================================================
 
 Hold is repaired with a 10 ps margin and the slices' outputs derated to 0.92 early, as in the tree stage.
 The judgement stops the flow before detailed routing when any mode and corner misses setup, or misses hold by more than 5 ps, on the global-route estimate; routing overflow stops the global router itself.
@@ -99,32 +99,32 @@ Results
 All figures are from ``make top-route``, ``make top-eco`` and ``make top-final`` at commits 7173314 and 6493991 in a build folder filled from the reference build of 75b6a29 (the slice, platform and the top up to ``4_cts.odb``, which the content stamps kept), on 8 threads.
 Hold and setup are one corner a session; the ECO's own figures carry its 0.92 derate on the slices' outputs.
 
-=========================================  ====================  ====================
-route stage                                75b6a29 (reference)   this flow
-=========================================  ====================  ====================
-hold at FF after global route, func/shift  -248.7 ps (2 corners)  -16.8 / -16.8 ps
-hold at FF when routing starts, func/shift  -19.3 / -19.3 ps      +5.9 / +5.3 ps
-hold at TT when routing starts, func        -12.8 ps              +16.5 ps
-setup at SS when routing starts             +36.7 ps              +19.0 ps
-hold buffers added (SS, FF func, FF shift)  0                    1, 523, 110
-design-repair buffers, resized cells        797, 218             925, 219
-global routing overflow                     0                    0 in every session
-detailed routing violations                 0                    0
-wall time                                   22 min                53 min
-=========================================  ====================  ====================
+==========================================  =====================  ==================
+route stage                                 75b6a29 (reference)    this flow
+==========================================  =====================  ==================
+hold at FF after global route, func/shift   -248.7 ps (2 corners)  -16.8 / -16.8 ps
+hold at FF when routing starts, func/shift  -19.3 / -19.3 ps       +5.9 / +5.3 ps
+hold at TT when routing starts, func        -12.8 ps               +16.5 ps
+setup at SS when routing starts             +36.7 ps               +19.0 ps
+hold buffers added (SS, FF func, FF shift)  0                      1, 523, 110
+design-repair buffers, resized cells        797, 218               925, 219
+global routing overflow                     0                      0 in every session
+detailed routing violations                 0                      0
+wall time                                   22 min                 53 min
+==========================================  =====================  ==================
 
 After detailed routing, extracted:
 
-============  ===================  ===================  ===================
-mode, corner  setup               hold, reference      hold, this flow
-============  ===================  ===================  ===================
-func SS       +58.5 ps             -9.4 ps              +26.2 ps
-func TT       +195.6 ps            -10.5 ps             +9.1 ps
-func FF       +268.8 ps            -15.0 ps             -2.8 ps
-shift SS      +2374.1 ps           --                   +26.2 ps
-shift TT      +2398.2 ps           --                   +7.9 ps
-shift FF      +2414.9 ps           --                   -5.8 ps
-============  ===================  ===================  ===================
+============  ==========  ===============  ===============
+mode, corner  setup       hold, reference  hold, this flow
+============  ==========  ===============  ===============
+func SS       +58.5 ps    -9.4 ps          +26.2 ps
+func TT       +195.6 ps   -10.5 ps         +9.1 ps
+func FF       +268.8 ps   -15.0 ps         -2.8 ps
+shift SS      +2374.1 ps  --               +26.2 ps
+shift TT      +2398.2 ps  --               +7.9 ps
+shift FF      +2414.9 ps  --               -5.8 ps
+============  ==========  ===============  ===============
 
 The reference's figures when routing starts and after routing are probes of its routed database, one corner a session, on the global route it was routed on and on its extraction; its setup at SS after routing was +92.6 ps.
 25 pins are over the 320 ps slew limit at SS after routing (worst ``place3191/A``, 396.2 ps), the long configuration wires whose estimate is low, which the ECO's SS session repairs as before.
@@ -143,15 +143,15 @@ wall time         1 h 44 min                   39 min (13, 15 and 12 min)
 
 The final stage's timing, each corner and mode a session on the final extraction, is given below for both.
 
-=========================  ===================  ===================
-final stage                75b6a29 (reference)  this flow
-=========================  ===================  ===================
-func SS setup / hold       +93.4 / +21.3 ps     +59.1 / +26.0 ps
-func FF setup / hold       +299.1 / +5.1 ps     +268.9 / +6.3 ps
-shift SS hold              +21.3 ps             +26.0 ps
-shift FF hold              +5.1 ps              +5.4 ps
-pins over slew at SS       0                    0
-=========================  ===================  ===================
+====================  ===================  ================
+final stage           75b6a29 (reference)  this flow
+====================  ===================  ================
+func SS setup / hold  +93.4 / +21.3 ps     +59.1 / +26.0 ps
+func FF setup / hold  +299.1 / +5.1 ps     +268.9 / +6.3 ps
+shift SS hold         +21.3 ps             +26.0 ps
+shift FF hold         +5.1 ps              +5.4 ps
+pins over slew at SS  0                    0
+====================  ===================  ================
 
 Setup at SS lost 34 ps on the reset synchronizer's path to ``pull_valid``, where the net from ``_20544_`` to the port's output buffer now carries 15.7 fF against 8.8 fF and the buffer's delay rose from 64.1 to 101.6 ps; that net was not traced further.
 The final sessions time SS and FF only, as before; TT was read after routing and not at the final stage.

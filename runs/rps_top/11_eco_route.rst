@@ -76,13 +76,13 @@ The named-pin and reroute-all attempts are gone from the ECO: a round routes onc
 
 In the reworked flow (record "Route stage: hold repaired at global route, one corner a session", Results) every round routed in its first attempt:
 
-=================  ========================  ======================  ======================
-session, round     changes                   wire ends extended      route
-=================  ========================  ======================  ======================
-func FF, round 1   4 hold buffers            68 on 58 nets           11.2 min, 0 violations
-func SS, round 1   87 buffers, 59 resized    0                       13.4 min, 0 violations
-shift FF, round 1  13 hold buffers           7 on 7 nets             10.2 min, 0 violations
-=================  ========================  ======================  ======================
+=================  ======================  ==================  ======================
+session, round     changes                 wire ends extended  route
+=================  ======================  ==================  ======================
+func FF, round 1   4 hold buffers          68 on 58 nets       11.2 min, 0 violations
+func SS, round 1   87 buffers, 59 resized  0                   13.4 min, 0 violations
+shift FF, round 1  13 hold buffers         7 on 7 nets         10.2 min, 0 violations
+=================  ======================  ==================  ======================
 
 What is still open
 ------------------

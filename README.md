@@ -107,8 +107,8 @@ Each change below has landed and was run on its own level or stage, but no `make
 |---|---|---|
 | spare cells, 2% of each level's cell area, fixed before global placement, tied low, flops clocked by the tree and on the scan chains ([doc/specification.rst](doc/specification.rst), Spare cells) | slice and top built at b8e9760 with the route and ECO stages of release 1.1, then `signoff run` of each level | slice: every check passes but `record` (cell area +2.1%, wire length +2.1%, setup +53.7 ps against +24.4 ps); top: hold misses at FF (-41.9 ps) and TT (-20.5 ps), because the ECO's FF rounds could not legalize around spares that were members of the fence groups (DPL-0017) and were dropped; from 7a5dd35 the spares join no group, which the top's place stage was run with and the later stages were not |
 | `make spare-map`, `make spare-map-bad` | same build | 37 clusters and 481 cells in the slice, 30 and 390 at the top; the bad databases are rejected |
-| route stage: slew, capacitance, setup and hold repaired on global-route parasitics one corner and mode a session, judged before detailed routing | `make top-eco` at 6493991 on the release 1.1 design, from its tree stage | the route stage added 634 hold buffers and 925 design-repair buffers in its five sessions and came within 5.3 ps of hold at every corner and mode at global route; the ECO's FF round added 4 hold buffers, the SS round 87 buffers and 59 resizes for 25 slew pins that only extraction shows, the shift round 13 hold buffers (309 hold and 92 design-repair buffers at 75b6a29) |
-| ECO route: split wire ends on pins take the default extension, so the incremental route no longer stops with DRT-1231 | same run | each round routed only its own nets, in its first attempt, in 11.2, 13.4 and 10.2 min (the ECO took about 45 min, against 1 h 44 min at 75b6a29) |
+| route stage: slew, capacitance, setup and hold repaired on global-route parasitics one corner and mode a session, judged before detailed routing ([runs/rps_top/10_route_hold.rst](runs/rps_top/10_route_hold.rst)) | `make top-eco` at 6493991 on the release 1.1 design, from its tree stage | the route stage added 634 hold buffers and 925 design-repair buffers in its five sessions and came within 5.3 ps of hold at every corner and mode at global route; the ECO's FF round added 4 hold buffers, the SS round 87 buffers and 59 resizes for 25 slew pins that only extraction shows, the shift round 13 hold buffers (309 hold and 92 design-repair buffers at 75b6a29) |
+| ECO route: split wire ends on pins take the default extension, so the incremental route no longer stops with DRT-1231 | same run | each round routed only its own nets, in its first attempt, in 11.2, 13.4 and 10.2 min (the ECO took 39 min, against 1 h 44 min at 75b6a29; [runs/rps_top/11_eco_route.rst](runs/rps_top/11_eco_route.rst)) |
 | layer values of the estimate fitted to extraction at both levels ([runs/rc_correlation.rst](runs/rc_correlation.rst)) | `make rc-correlation` on both levels of ae01165 | held-out resistance error from +11.2% / +16.2% to -1.2% / -0.6%; capacitance was already within 1% on average |
 | top GDS with each cell defined once; the read-back fails on a duplicate beyond its source's ([runs/rps_top/12_gds_merge.rst](runs/rps_top/12_gds_merge.rst)) | final stage and `make handoff`, `make handoff-bad` on the ae01165 layout | the release 1.1 layout is rejected; the new GDS holds no duplicate beyond the sources, and sign-off DRC and LVS pass on it |
 | pull queue depth outside 16 to 40 stops elaboration ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) | `make depth-range` in CI, bench, coverage and mutants of both levels | fails at 8 and 48 in Yosys, Icarus and Verilator; mutants and coverage unchanged |
