@@ -161,7 +161,7 @@ The plan as changed by the rows above was reviewed again in the same way.
    * - T6
      - The cycle at which a lagging flag reaches the picker is unspecified, so a later round robin cannot be predicted.
      - medium
-     - The interface states it in cycles of admission: three or more cycles after the arrival that set it.
+     - The interface states it in cycles of admission: four or more cycles after the arrival that set it.
      - bench ``lag``
    * - T7
      - A source that restarts its sequence numbers far from its base is old or beyond for ever, and gets no pulls until a core reset.

@@ -289,7 +289,7 @@ The spares appear in the hand-off netlists, DEF and GDS like any other cell, and
 Conditions of use
 -----------------
 
-The window rules leave three conditions to the network and the NIC around the block.
+The window rules leave four conditions to the network and the NIC around the block.
 Each was found by the design review or the model checking, and none is enforced or detected inside the block.
 
 =================================================  =========================================================  ======================================
@@ -305,6 +305,9 @@ sender.                                            pull, so the acknowledgement 
 A source must not restart its sequence numbers     A synchronized row is never resynchronized by an           interface (Window rules), design
 far from its base while the core runs.             arrival, so the source's arrivals are old or beyond the    review T7
                                                    window, and it gets no pulls until the next core reset.
+A sender must keep each packet within 103          A packet further ahead lands beyond the window, gives no   interface (Window rules)
+sequences of its oldest unacknowledged one.        pull and is not recorded, so the base cannot pass it
+                                                   until it is sent again.
 =================================================  =========================================================  ======================================
 
 Outside a core reset the block drops no pull, since ``pull_valid`` holds with ``pull_data`` unchanged until the transfer completes, so the second condition falls on the path beyond ``pull_``.

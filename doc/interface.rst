@@ -64,6 +64,7 @@ port               dir    width  description
 A transfer completes on a rising edge of ``clk`` at which ``arr_valid`` and ``arr_ready`` are both high.
 ``arr_ready`` is low from the assertion of ``rst_n`` until STATUS.core_ready rises, one edge after the table clear that follows the release has written its last row in every slice (see Clocks and resets), and while the arrival path is full.
 It does not depend on ``arr_valid`` in the same cycle.
+``arr_valid`` may fall before its transfer completes.
 One arrival per cycle is accepted for as long as pulls can leave.
 
 Arrival descriptor:
@@ -115,9 +116,10 @@ An arrival at an unsynchronized row first resynchronizes it: the base becomes se
 The arrival is then taken in as below, at offset equal to its distance, so a distance of 104 to 127 synchronizes the row and is counted as beyond, with no pull and no sample.
 A synchronized row is never resynchronized by an arrival, so a source that restarts its sequence numbers far from its base gets no pulls until a core reset.
 
-The rules assume two things of the network and the NIC around the block, and a source stalls where either fails.
+The rules assume three things of the network and the NIC around the block, and a source stalls where any fails.
 A core reset must outlast every packet in flight: a packet sent before the pull of an earlier packet reached the sender, and arriving after the reset, resynchronizes the row behind the sender's oldest unacknowledged sequence.
 Pulls must not be lost on their way to the sender, because an old arrival gives no pull and so never repeats the acknowledgement.
+A sender must keep each packet within 103 sequences of its oldest unacknowledged one, because a packet further ahead is beyond the window and is not recorded.
 
 For a synchronized row, offset = (sequence - base) modulo 2\ :sup:`24`, and the arrival is exactly one of:
 
@@ -160,7 +162,7 @@ The second path table holds, for each entropy, ``issued`` in bits 7:0 (+1 on eve
 Outstanding pulls of an entropy are (issued - returned) modulo 256.
 
 After each score update, the entropy's lagging flag is set if the new score is above the lag threshold, and cleared otherwise.
-Every re-admission interval, the flag of one entropy is cleared, stepping through entropies 0, 1, ... 127, 0 in turn.
+Every re-admission interval, the flag of one entropy is cleared, stepping through entropies 0, 1, ... 127, 0 in turn, starting from entropy 0 after a core reset.
 A cycle counter starts at 0 after a core reset, counts every cycle, and when it reaches the interval minus 1 (or more, after the interval was lowered) the next entropy is re-admitted and the counter restarts at 0.
 An interval of 0 stops re-admission and holds the counter at 0.
 When a score update and a re-admission meet on one entropy in one cycle, the score update decides the flag.
@@ -173,7 +175,7 @@ Candidates are the enabled entropies (``ENTROPY_ENABLE``) that are not lagging; 
 If no enabled entropy is free of the lagging flag, the candidates are all enabled entropies; if none is enabled, all 128 are candidates.
 The pick is the first candidate after the slice's previous pick, wrapping from 127 to 0.
 After a core reset the previous pick is 127, so the first pick is the lowest candidate.
-A flag change caused by an arrival is seen by the picks of arrivals that enter the slice's window pipeline three or more cycles after it, and by none before.
+A flag change caused by an arrival is seen by the picks of arrivals that enter the slice's window pipeline four or more cycles after it, and by none before.
 With no contention an arrival enters the window pipeline four cycles after its transfer at ``arr_``.
 
 Order and merge
@@ -190,7 +192,7 @@ The pacer is a token bucket counted in 1/256 of a pull.
 A pull may pass to the output skid in a cycle only if the bucket holds at least 256 at the start of that cycle.
 At the end of every cycle the bucket becomes min(bucket + rate, burst x 256), less 256 if a pull passed, where rate is ``PACER_RATE.rate`` (at most 256) and burst is ``PACER_BURST.burst`` (at least 1).
 The bucket starts full (burst x 256) after a core reset.
-At the reset rate of 256, one pull passes every cycle.
+At the reset rate of 256, one pull passes every cycle at a burst of 2 or more, and every second cycle at a burst of 1, because the bucket is capped before a pull is taken from it.
 A rate of 0 stops pulls, and the arrival path then fills and ``arr_ready`` falls.
 
 Slice assignment
@@ -245,7 +247,8 @@ offset  name                  type  fields                                      
 0x010   LAG_WEIGHT            RW    [2:0] weight                                                    0x00000003
 0x014   READMIT_INTERVAL      RW    [15:0] cycles between re-admissions; 0 stops them               0x00000400
 0x018   STATUS                RO    [0] core_ready: every slice out of reset with its table clear   --
-                                    done; [15:8] ready of each slice
+                                    done; [15:8] ready of each slice, registered on the same edge
+                                    as core_ready, which is their AND
 0x020   ENTROPY_ENABLE0       RW    [31:0] enable of entropies 31:0                                 0xFFFFFFFF
 0x024   ENTROPY_ENABLE1       RW    entropies 63:32                                                 0xFFFFFFFF
 0x028   ENTROPY_ENABLE2       RW    entropies 95:64                                                 0xFFFFFFFF
@@ -256,6 +259,8 @@ offset  name                  type  fields                                      
 0x04C   DIAG_B                RO    the entropy's second path table entry (issued)                  0x00000000
 0x100   SLICE_STATUS          RO    slice k, word w at 0x100 + 32k + 4w                             --
 ======  ====================  ====  ==============================================================  ============
+
+Bits outside the listed fields read 0 and ignore writes.
 
 Slice words, each a 32-bit count modulo 2\ :sup:`32` cleared by core reset, or flags:
 
@@ -270,6 +275,7 @@ word  name          content
 ====  ============  ================================================================
 
 Configuration reaches the slices within 8 ``clk`` cycles of the write that changes it.
+Each setting changes in a slice on one ``clk`` edge, so every update and pick uses either its old or its new value.
 A test that depends on the exact cycle of a configuration change should change it while no arrivals are in flight.
 
 Diagnostic read
@@ -294,7 +300,7 @@ A result of a read that was started before an AXI4-Lite reset is discarded, and 
 Slice words
 ~~~~~~~~~~~
 
-A read of a slice word while core_ready is 0 at any edge between its address acceptance and its response answers SLVERR with data 0.
+A read of a slice word answers SLVERR with data 0 if core_ready is 0 at any ``axi_clk`` edge from the one that accepts its address to the one at which ``s_axi_rvalid`` rises, both included.
 
 Reset behaviour
 ---------------
@@ -324,8 +330,9 @@ requests                                                    outcome
 AXI read and write of one register on one edge              the read returns the value before the write
 AXI write and read answered independently                   the response order between the B and R channels is free
 arrival and table clear                                     no arrival is accepted until the clear is done
-diagnostic read and arrivals                                the read sees every arrival accepted before it entered the slice and
-                                                            none after; which arrivals those are is free
+diagnostic read and arrivals                                the read sees every arrival admitted to the slice's window pipeline
+                                                            before it and none after; it may pass arrivals that wait in the
+                                                            slice for admission, so which arrivals it sees is free
 two arrivals of one source in consecutive cycles            handled in order, each seeing the other's update
 two arrivals on one entropy, or on entropies 2n and 2n+1    each path table update sees every earlier one
 two picks of one entropy in consecutive cycles              ``issued`` counts both
@@ -336,6 +343,7 @@ Slice partition (``rps_slice``)
 -------------------------------
 
 The slice is tested where it stands, inside ``rps_top``.
+Its inputs are those that ``rps_top`` gives it: ``rst_n`` low for at least two cycles, one diagnostic request at a time, the next only after ``stat_diag_valid`` has answered the last, and arrivals only of the sources that Slice assignment gives the slice.
 All its ports are on ``clk``.
 
 ==========================  =====  =====  =====================================================================
@@ -365,6 +373,8 @@ port                        dir    width  description
 ``stat_diag_valid``         out    1      one-cycle pulse: ``stat_diag_data`` holds a diagnostic result
 ``stat_diag_data``          out    64     {second entry, first entry}, registered
 ==========================  =====  =====  =====================================================================
+
+``pull_valid`` and ``pull_data`` follow the hold rule of the Pull port.
 
 ``stat_data`` shows the word selected two cycles earlier.
 A ``cfg_diag_valid`` pulse while ``stat_ready`` is 0 is ignored.

@@ -181,7 +181,7 @@ W3 is the request stage (A0) of path table A, with the arrival's entropy, sample
 The macro registers row ``entropy[6:1]`` at the next edge (A1), and the read word is registered at A2.
 Between A2 and A3 the 64-bit word is replaced by the newest pending word of the same row from A3, A4 or A5, matched on ``entropy[6:1]``, so that two entropies sharing a row see each other's updates.
 The entry of half ``entropy[0]`` is updated, and A3 writes that half under the write mask while it keeps the whole 64-bit word for forwarding.
-The lagging flag is written at A3.
+The lagging flag is written from A3, on the same edge as the table.
 
 Picker and path table B
 ~~~~~~~~~~~~~~~~~~~~~~~
