@@ -205,12 +205,12 @@ M8         0.64 um   one per slice row         one more VSS strap across the mid
                                                159.84
 M5, top    0.216 um  5.4 um                    VSS at x = 2.43 + 5.4k, VDD 2.7 um east of each, outside the
                                                slices
-M5, slice  0.216 um  10.8 um                   VSS at x = 2.472 + 10.8k, VDD 5.4 um east of each, in slice
+M5, slice  0.216 um  5.4 um                    VSS at x = 2.472 + 5.4k, VDD 2.7 um east of each, in slice
                                                coordinates
 =========  ========  ========================  ===============================================================
 
 The row pitch of the slices is 97.2 um, nine strap pairs, so the M8 straps cross every slice at the same local heights: VDD at 2.7 um above its south edge and every 10.8 um, VSS at 8.1 um and every 10.8 um.
-The slice's own IR-drop analysis takes its supply only at those 72 crossings of each rail.
+The slice's own IR-drop analysis takes its supply only at those 144 crossings of each rail.
 
 The top's IR-drop analysis takes its supply from bumps on the M9 straps:
 
@@ -235,7 +235,7 @@ The specification's static IR-drop limit of 3% per rail is shared between the le
 ================  ======================================================  ==============================================  ======
 level             supply taken at                                         drop to                                         limit
 ================  ======================================================  ==============================================  ======
-``rps_slice``     the 72 crossings of each rail on its M5 straps          its cells and macros                            1.0%
+``rps_slice``     the 144 crossings of each rail on its M5 straps         its cells and macros                            1.0%
 ``rps_top``       the bump points on M9                                   the middle of each slice's M5 straps, and the   2.0%
                                                                           top's own cells
 both                                                                                                                      3%

@@ -246,7 +246,7 @@ path table B        128 x 32      1 x ``fakeregfile_64x64``    as A
 Each macro serves one read-modify-write stream with one read and at most one write per cycle.
 The wrappers ``rps_sram_128x64`` and ``rps_sram_64x64`` gate ``rclk`` with the read enable and ``wclk`` with the write enable, because the macros' Liberty charges 1.345 pJ on every edge of each clock pin, and only the addressed bank is enabled.
 Free-running clocks would draw 2 pins x 2 edges x 1.345 pJ x 800 MHz = 4.3 mW a macro, 3.6 times the estimate in the power budget.
-When all traffic goes to one slice and one bank, the two path table macros and the two macros of the bank read and write in every cycle and draw that much each, so the slice's IR-drop analysis uses a workload at line rate.
+When all traffic goes to one slice and one bank, the two path table macros and the two macros of the bank read and write in every cycle and draw that much each, so the slice's power and IR-drop analysis averages over 1000 cycles of the bench's ``one_slice`` run in which slice 0 takes one arrival per cycle, all in bank 0, with ``pull_ready`` high.
 
 The kit's behavioural models of both shapes are single-port and OR their writes, so the project has its own two-port models with the LEF's pin names.
 They honour the write mask, and they return the inverted stored word for a read of an address written on the same edge and for a read without its enable, so that a missing forward fails the testbench in a two-state simulator.
@@ -278,6 +278,7 @@ Power and IR drop
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 1.0% inside the slice, from its M5 straps, and 2.0% at the top from the supply bumps to the slice's M5 straps.
 The top's M8 straps cross each slice at a pitch of about 10 um, and the slice's IR analysis is fed only at those crossing points, so the drop along the slice's M5 between the top's via stacks is counted in the slice's share.
 The top's analysis takes each slice as one load at the middle of its M5 straps, so the top's figure also holds the M5 from the nearest crossing to that middle, and one more VSS strap on M8 crosses each slice there.
+That load is the slice's power in the top's own workload run, 11.48 mW, because the eight slices share one arrival per cycle and only one of them at a time can take all of it.
 Each row of supply bumps carries VDD and VSS by turns, so that the bumps of both rails lie at like distances from the slices.
 The macro powers of 1.2 mW for each 128x64 and 0.8 mW for each 64x64 are estimates added to what their Liberty gives.
 
@@ -296,7 +297,8 @@ They stand about 8.1 um apart for the wires, clock nets among them, that pass be
 The slice has no fences, and the placer puts the picker in the rows below the lag unit and the path table stack, and the pull queue in the rows east of that stack and beside it.
 Arrival pins are on the west edge below the west stack, pull pins on the east edge, and the ``cfg_``, ``stat_`` and ``scan_`` pins with ``clk``, ``rst_n`` and ``scan_en`` on the south edge.
 Signals are routed on M2 to M5 and the clock tree on M4 and M5.
-The power grid is M1 and M2 followpins with M5 straps, VDD and VSS by turns every 5.4 um, and its pins are the M5 straps, so M6 and M7 stay free above the slice for the top's routing.
+The power grid is M1 and M2 followpins with M5 straps, VDD and VSS by turns every 2.7 um, and its pins are the M5 straps, so M6 and M7 stay free above the slice for the top's routing.
+Every macro's west edge stands on the 5.4 um strap step, so a VDD strap crosses each macro 0.09 um from the middle of its supply pins and a VSS strap 2.7 um to each side of it.
 The macros' M4 supply pins are joined to the M5 straps by one row of bar cuts.
 Macros stay in R0 or MY.
 

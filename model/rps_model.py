@@ -86,6 +86,7 @@ OP_AXI_ACCEPTED = 0x1F
 OP_CORE_PULSE = 0x20
 OP_FILL = 0x21
 OP_DRAIN = 0x22
+OP_LINE_RATE = 0x23
 
 PULL_HIGH = 0
 PULL_RANDOM = 1
@@ -780,6 +781,22 @@ def build_one_slice():
     case.check_slice_words()
     for entropy in rng.sample(range(ENTROPIES), 4):
         case.diag(k, entropy)
+
+    # line rate on slice 0 and bank 0 (source[10] = 0): one in-order arrival per cycle with pull_ready high, so
+    # that both path table macros and both macros of the bank read and write in every cycle. The window of the
+    # slice's power and IR-drop analysis is 1000 cycles of it, after 200 arrivals have filled the pipeline and
+    # with 300 more still to come
+    line_rate = [Sender(s, random_start(rng)) for s in rng.sample([s for s in sources_of(0) if s < 1024], 16)]
+    if any(slice_of(sender.source) != 0 or sender.source >> 10 != 0 for sender in line_rate):
+        raise GeneratorError("one_slice: a line-rate source outside slice 0, bank 0")
+    first = len(case.arrivals)
+    for _ in range(1500):
+        case.send(rng.choice(line_rate), rng.randrange(ENTROPIES), spread=(100,))
+    case.release()
+    case.op(OP_WAIT_ACCEPTED, first + 200)
+    case.op(OP_LINE_RATE, 1000)
+    case.quiet()
+    case.check_slice_words(slices=[0], words=range(4))
     case.end()
     return case
 

@@ -18,21 +18,26 @@ endef
 # a sign-off run passes here when its verdict is PASS or OPEN, since OPEN lists only pending items
 define signoff_level
 	@echo "signoff: $(1)"
-	@THREADS=$(SIGNOFF_THREADS) scripts/timed.sh "signoff $(1)" signoff run signoff/$(1).toml --record -j $(SIGNOFF_THREADS) \
+	@THREADS=$(2) scripts/timed.sh "signoff $(1)" signoff run signoff/$(1).toml --record -j $(2) \
 		> $(SIGNOFF_DIR)/$(1).log 2>&1; status=$$?; \
 	verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_DIR)/$(1).log | tail -1); \
 	printf '%-22s %s (status %s)\n' "$(1)" "$${verdict:-no verdict}" "$$status" >> $(SIGNOFF_SUMMARY); \
 	tail -1 $(SIGNOFF_DIR)/$(1).log
 endef
 
-.PHONY: signoff signoff-build signoff-levels signoff-checks
+.PHONY: signoff signoff-build signoff-levels signoff-checks signoff-slice signoff-top signoff-beside signoff-top-build
+
+# the slice's sign-off runs beside the top's layout, which reads only the slice's views and database, with
+# fewer threads than alone so that both fit the machine
+SIGNOFF_BESIDE_THREADS := 6
 
 signoff:
 	rm -f $(SIGNOFF_SUMMARY)
 	mkdir -p $(SIGNOFF_DIR)
 	echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" > $(SIGNOFF_SUMMARY)
-	$(MAKE) --no-print-directory signoff-build
-	$(MAKE) --no-print-directory signoff-levels
+	$(MAKE) --no-print-directory slice-views
+	$(MAKE) --no-print-directory -j 2 signoff-beside
+	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory signoff-checks
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -qE 'FAIL|ERROR|no verdict' $(SIGNOFF_SUMMARY)
@@ -41,9 +46,20 @@ signoff-build:
 	$(MAKE) --no-print-directory slice-views
 	$(MAKE) --no-print-directory top-final
 
-signoff-levels:
-	$(call signoff_level,rps_slice)
-	$(call signoff_level,rps_top)
+signoff-levels: signoff-slice
+	$(MAKE) --no-print-directory signoff-top
+
+signoff-slice:
+	$(call signoff_level,rps_slice,$(SIGNOFF_BESIDE_THREADS))
+
+signoff-top:
+	$(call signoff_level,rps_top,$(SIGNOFF_THREADS))
+
+signoff-beside: signoff-slice signoff-top-build
+
+# one job inside, so that the top's stages run one at a time as in a build alone
+signoff-top-build:
+	$(MAKE) --no-print-directory -j 1 top-final
 
 signoff-checks:
 	$(call signoff_step,scan-shift-slice,$(MAKE) --no-print-directory scan-shift LEVEL=rps_slice ODB=build/rps_slice/6_final.odb)

@@ -793,3 +793,11 @@ sources.VSS = [
     ["M9", 384.480, 202.669],
     ["M9", 384.480, 204.669],
 ]
+
+# each slice's load in the top's analysis: its power in the top's own workload run, where the eight slices
+# share one arrival per cycle (the slice's sign-off power on the workload run at instance dut.u_slice_0, on
+# the slice built at b2b7510; runs/rps_slice/06_line_rate_ir.rst). The slice's own sign-off takes the line-rate
+# window of one slice (specification, Memories), which at most one slice can draw at a time, since the block
+# takes one arrival per cycle in all
+[power.macro_mw]
+rps_slice = 11.48

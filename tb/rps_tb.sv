@@ -53,6 +53,7 @@ module rps_tb;
     localparam logic [7:0] OP_CORE_PULSE = 8'h20;
     localparam logic [7:0] OP_FILL = 8'h21;
     localparam logic [7:0] OP_DRAIN = 8'h22;
+    localparam logic [7:0] OP_LINE_RATE = 8'h23;
 
     localparam logic [11:0] READMIT_INTERVAL = 12'h014;
     localparam logic [11:0] STATUS = 12'h018;
@@ -1089,6 +1090,7 @@ module rps_tb;
                 OP_CORE_PULSE: core_pulse(int'(a), int'(b), int'(c));
                 OP_FILL: fill_figure(int'(a));
                 OP_DRAIN: drain_figure();
+                OP_LINE_RATE: line_rate_window(int'(a));
                 default: fail($sformatf("unknown script operation %02h at step %0d", op, pc - 1));
             endcase
             note_progress();
@@ -1276,6 +1278,27 @@ module rps_tb;
         $display("FIGURE pulls_per_kcycle %0d", pulls * 1000 / window);
         if (arrivals != window || pulls != window) begin
             fail($sformatf("%0d arrivals and %0d pulls in %0d cycles with pull_ready high", arrivals, pulls, window));
+        end
+    endtask
+
+    // the window of the slice's power analysis, in ns at the drive points that bound it: one arrival taken and
+    // one pull leaving in every cycle, all of one slice and one bank as the case file gives them
+    task automatic line_rate_window(input int window);
+        int arrivals_start;
+        int pulls_start;
+        int arrivals;
+        int pulls;
+        arrivals_start = accepted_total;
+        pulls_start = pulls_total;
+        $display("FIGURE line_rate_from_ns %0d", $rtoi($realtime));
+        repeat (window) next_tick();
+        $display("FIGURE line_rate_to_ns %0d", $rtoi($realtime));
+        arrivals = accepted_total - arrivals_start;
+        pulls = pulls_total - pulls_start;
+        $display("FIGURE line_rate_arrivals_per_kcycle %0d", arrivals * 1000 / window);
+        $display("FIGURE line_rate_pulls_per_kcycle %0d", pulls * 1000 / window);
+        if (arrivals != window || pulls != window) begin
+            fail($sformatf("%0d arrivals and %0d pulls in the %0d-cycle line-rate window", arrivals, pulls, window));
         end
     endtask
 

@@ -8,10 +8,14 @@ set first_line {VDD 2.7 VSS 8.1}
 set pitch 10.8
 set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
 
-puts "# feed points where the top's M8 straps cross the slice's M5 straps, written by"
-puts "# flow/scripts/feed_points.tcl from [file tail $::env(SLICE_DATABASE)]"
+puts "# the workload is the line-rate window of the one_slice run: slice 0 takes one in-order arrival per cycle, all"
+puts "# in bank 0, with pull_ready high, so both path table macros and both macros of the bank read and write in"
+puts "# every cycle (specification, Memories). Feed points where the top's M8 straps cross the slice's M5 straps,"
+puts "# written by flow/scripts/feed_points.tcl from [file tail $::env(SLICE_DATABASE)]"
 puts "\[power\]"
-puts "workload = \"test=workload\""
+puts "workload = \"test=one_slice\""
+puts "from_ns = \"line_rate_from_ns\""
+puts "to_ns = \"line_rate_to_ns\""
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {

@@ -7,13 +7,17 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # standard cell rails and M5 straps, which are the slice's supply pins
-# the top's M8 straps cross the slice about every 10 um. Each rail's straps stand 10.8 um apart, so a via
-# stack from every M8 strap lands on each rail about every 10 um, and M6 and M7 stay free for the top
+# the top's M8 straps cross the slice about every 10 um. Each rail's straps stand 5.4 um apart, VDD and VSS
+# by turns every 2.7 um, so a via stack from every M8 strap lands on each rail about every 5 um, and M6 and
+# M7 stay free for the top. At 10.8 um, the slice's drop at the line-rate workload was 1.7% on VDD and 1.6%
+# on VSS, most of it at the path table macros, which one strap of each rail crossed 2.6 um from the
+# middle of their supply pins. Every macro's west edge stands on the 5.4 um strap step, so a VDD strap now
+# crosses each macro 0.09 um from the middle of its pins and a VSS strap 2.7 um to each side of it
 define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing [expr {$strap_step - 0.216}] \
-    -pitch [expr {2 * $strap_step}] -offset [expr {$strap_offset - 0.108}]
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing [expr {$strap_step / 2 - 0.216}] \
+    -pitch $strap_step -offset [expr {$strap_offset - 0.108}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
