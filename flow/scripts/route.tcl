@@ -20,15 +20,21 @@ sta::redirect_file_end
 # repair with global route parasitics, each step followed by legal placement and a route of the moved nets
 # the margins cover what extraction adds to the global route's estimate: without them a clock gate's enable
 # came out 5 ps over the slow corner's slew limit and fast-corner hold lost 3 ps
-repair_design -slew_margin 10 -cap_margin 10
+# the incremental route starts ahead of each repair, as at the top, so that the repair's new nets are routed
+# once their cells are legal. Design repair works on placement parasitics: on global-route parasitics, with
+# straps of each rail every 5.4 um, the global router stopped inside repair_design with GRT-0183 (heap
+# underflow in 3D maze routing) on the net of a long-wire buffer that the repair had just set west of the
+# east bitmap stack, whose loads lie east of it
+estimate_parasitics -placement
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_design.rpt
 estimate_parasitics -global_routing
 
+global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70 -verbose
 repair_timing -hold -hold_margin 12 -setup_margin 0 -max_utilization 70 -verbose
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_timing.rpt
 estimate_parasitics -global_routing
