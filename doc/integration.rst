@@ -211,6 +211,7 @@ M5, slice  0.216 um  5.4 um                    VSS at x = 2.472 + 5.4k, VDD 2.7 
 
 The row pitch of the slices is 97.2 um, nine strap pairs, so the M8 straps cross every slice at the same local heights: VDD at 2.7 um above its south edge and every 10.8 um, VSS at 8.1 um and every 10.8 um.
 The slice's own IR-drop analysis takes its supply only at those 144 crossings of each rail.
+It draws the power of one slice at line rate, one arrival per cycle all in one bank, which is the slice's worst case (specification, Memories); the top's analysis draws at each slice its power in the top's own workload run, since the eight slices share one arrival per cycle.
 
 The top's IR-drop analysis takes its supply from bumps on the M9 straps:
 
