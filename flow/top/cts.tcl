@@ -163,13 +163,17 @@ proc clock_arrivals {pin} {
 # with the delay at each corner by which it is to stand ahead of the registers) and its subtrees, each
 # under the input pin that drives it
 # the forwarded clock stands after the registers, because in shift mode its port is timed as data against
-# their mean arrival, with no minimum delay outside
+# their mean arrival, with no minimum delay outside. Its path reaches the port relatively later at the slow
+# corner than at the fast one, so with 40 ps at the slow corner the room there allowed no delay cell, and
+# with the spare cells' flops on the tree the port stood only 2.9 ps after the mean at the fast corner after
+# the route stage's repair (hold -5.1 ps in shift mode). At 80 ps the chain goes in; the hold repair at the
+# fast corner then delays the AXI4-Lite outputs, whose hold is timed against this port in functional mode
 proc clock_subtree {net} {
     set leaves {}
     set children {}
     foreach bterm [$::block getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL" && [[$bterm getNet] getName] eq [get_full_name $net]} {
-            lappend leaves [sta::find_pin [$bterm getName]] {WC -40.0 BC -25.0}
+            lappend leaves [sta::find_pin [$bterm getName]] {WC -80.0 BC -25.0}
         }
     }
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
