@@ -39,6 +39,9 @@ b2b7510, ``5_route.odb``, same grid         line-rate window      34.33 mW  1.71
 b2b7510, ``5_route.odb``, grid rebuilt      line-rate window      34.33 mW  0.48% / 0.78%        path table B macro (VSS)
 with straps of each rail every 5.4 um
 b2b7510, ``final.odb``                      ``workload`` run      11.48 mW  not run              --
+2b51f97, release build, ``5_route.odb``,    line-rate window      34.33 mW  0.48% / 0.78%        path table B macro (VSS)
+laid out with straps of each rail every
+5.4 um, before its ECO stage
 ==========================================  ====================  ========  ===================  ===============================
 
 The limit is 1.0% of 0.7 V (7 mV) on each rail.
@@ -49,6 +52,11 @@ With the slice's M5 straps at 5.4 um a rail, VDD and VSS by turns every 2.7 um, 
 On the same routed slice with only its grid taken off and built again by the new ``flow/scripts/pdn.tcl`` (signal wires unchanged; the scratch database is not a layout), the worst drops fell to 3.35 mV on VDD and 5.43 mV on VSS, both at path table B, and the worst standard cells to 2.5 mV and 2.8 mV.
 The feed points, where the top's M8 straps cross the slice's M5 straps, double to 144 a rail.
 This is the first attempt at a grid repair, and it meets the limit.
+
+The release build then laid the slice out with the new grid from its synthesis on (2b51f97, in a clean clone).
+Its route stage first stopped in design repair with GRT-0183, which 0dfda72 mended by repairing slew and capacitance on placement parasitics; the routed slice reads 34.33 mW, 24.40 mW of it in the macros, and 3.37 mV on VDD (0.48%) and 5.43 mV on VSS (0.78%), worst at path table B, as on the scratch database.
+Its activity annotation again gives ``arr_valid``, ``arr_ready``, ``pull_valid`` and ``pull_ready`` at 1 and ``arr_data[10]`` at 0 over the window.
+That build was stopped in its ECO stage for a fix of the top's tree (7ebca27), so no ECO, final or sign-off figure of this slice exists yet.
 
 The macros' power is what their typical-only Liberty and the fixed estimates of the power budget give, so every figure here is an estimate.
 

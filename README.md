@@ -8,7 +8,8 @@ The block is `rps_top`, with eight hardened `rps_slice` partitions of 256 source
 ![rps_top after routing](runs/rps_top/routed.png)
 
 Release 1.1 (75b6a29) signs off both levels.
-The commits after it carry the changes of release 1.2 (spare cells at both levels, a route stage that repairs hold and slew before detailed routing, an ECO route that no longer stops with DRT-1231, a merged GDS that defines each cell once, and the pull queue depth guard in the RTL), which have not yet been built and signed off together; see Release 1.2 below.
+The commits after it carry the changes of release 1.2 (spare cells at both levels, a route stage that repairs hold and slew before detailed routing, an ECO route that no longer stops with DRT-1231, a merged GDS that defines each cell once, the pull queue depth guard in the RTL, and the slice's power and IR drop at one slice's line rate with its M5 straps at half the old pitch), which have not yet been built and signed off together; see Release 1.2 below.
+At one slice's line rate the slice at release 1.1's grid misses its 1.0% IR-drop share (1.71% VDD, 1.58% VSS); the new grid reads 0.48% and 0.78% on the routed slice, and both levels still have to be signed off with it.
 `make signoff` in a clean clone of 75b6a29 gives `rps_slice` SIGNOFF PASS and `rps_top` SIGNOFF PASS, and every project check passes: scan shift through every chain, four-state reset, flat timing in both modes at SS and FF, SLVT share, floorplan, outline and channels, IR sum, hand-off views, array map and the withdrawn shape.
 That clone's build folder was filled from an empty one in the previous pass, and at 75b6a29 `make` redid the top's ECO, final stage and every sign-off step, because the ECO script was the only input whose content had changed.
 The last open item, 24 pins over the 320 ps slew limit at SS, was closed by letting slew misses on the extracted wires start an ECO round with design repair ([runs/rps_top/09_slew_eco.rst](runs/rps_top/09_slew_eco.rst)).
@@ -31,8 +32,9 @@ The top's figures come from `make signoff` at commit 75b6a29 in the clean clone,
 | slice outline at RTL freeze (`die_area_um2`) | 8,540 to 8,850 um2 | 8,717 um2 (99.0 x 88.0 um) | 2b0cfde, signoff goals |
 | slice instances | about 24,000 planned | 18,867 at synthesis (depth 40, the range's top) | d08897b, `make slice-synth` |
 | slice setup at SS / hold at FF, both modes | slack at least 0 | +24.4 ps / +7.8 ps | 2b0cfde, `signoff run signoff/rps_slice.toml --record` |
-| slice static IR drop, VDD / VSS | 1.0% | 0.51% / 0.67% | 2b0cfde, signoff ir |
-| slice power at the line-rate workload | -- | 11.34 mW | 2b0cfde, signoff power |
+| slice static IR drop at one slice's line rate, VDD / VSS | 1.0% | 0.48% / 0.78% (3.37 / 5.43 mV) | 2b51f97, `signoff run --only power,ir` on the routed slice of the release build before its ECO stage ([record](runs/rps_slice/06_line_rate_ir.rst)) |
+| slice power at one slice's line rate (1000 arrivals per 1000 cycles, all in bank 0) | -- | 34.33 mW, 24.40 mW of it in the macros (an estimate: typical-only macro views and the power budget's fixed macro figures) | 2b51f97, same run |
+| slice power in the top's workload run, the top's load for each slice | -- | 11.48 mW | b2b7510, signoff power on the `workload` run ([record](runs/rps_slice/06_line_rate_ir.rst)) |
 | slice DRC, LVS | clean | clean | 2b0cfde, signoff drc, lvs |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, same figures; rebuilt from a clean clone, same DEF, LEF and Liberty bit for bit | 2b0cfde; 788d87b and 75b6a29, `make signoff` in a clean clone |
 | scan chains | at most about 2,200 flops | slice 2,136 and 2,135; top's own 1,922 and 1,923; all 18 flushed and shifted in simulation | 75b6a29, `make scan-shift` |
@@ -45,8 +47,8 @@ The top's figures come from `make signoff` at commit 75b6a29 in the clean clone,
 | flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func +27.3 ps setup, +1.6 ps hold; shift +8.1 ps hold at SS, +1.6 ps at FF | 75b6a29, `make flat-timing` |
 | top mean clock arrival at SS, TT, FF | -- | 485, 370, 305 ps | 75b6a29, signoff clocks |
 | top static IR drop, VDD / VSS | 2.0% | 1.91% / 1.81% | 75b6a29, signoff ir |
-| IR drop of both levels together, VDD / VSS | 3% | 2.41% / 2.49% | 75b6a29, `make ir-sum` |
-| top power at the line-rate workload | -- | 95.9 mW, 90.7 mW of it in the slices | 75b6a29, signoff power |
+| IR drop of both levels together, VDD / VSS | 3% | not run since the slice's line-rate figures: those and the top's release 1.1 figures add to 2.39% / 2.59% (arithmetic on two builds, not a run); 2.41% / 2.49% at 75b6a29 with the slice at the top's workload | 75b6a29, `make ir-sum` |
+| top power in its workload run (one arrival per cycle in all) | -- | 95.9 mW, 90.7 mW of it in the slices | 75b6a29, signoff power |
 | top DRC, LVS, routing | clean | clean (DRC in 194 of 966 windows) | 75b6a29, signoff drc, lvs, routing |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS | 75b6a29, `make signoff` in a clean clone |
 
@@ -101,7 +103,8 @@ The doc/integration.rst notes describe each file.
 ## Release 1.2, in progress
 
 Release 1.2 keeps the RTL, limits and targets of release 1.1 and makes the block a base for metal-only changes.
-Each change below has landed and was run on its own level or stage, but no `make signoff` from an empty build folder has yet been made with all of them, so none of the figures in the targets table comes from release 1.2.
+Each change below has landed and was run on its own level or stage, but no `make signoff` from an empty build folder has yet been made with all of them, so none of the figures in the targets table comes from release 1.2 but the slice's line-rate power and IR drop, which come from the routed slice of a release build that was stopped after routing.
+`make signoff` at 7ebca27 was started from an empty build folder in a clean clone and had not ended when these notes were written.
 
 | change | what was run | result |
 |---|---|---|
@@ -112,6 +115,9 @@ Each change below has landed and was run on its own level or stage, but no `make
 | layer values of the estimate fitted to extraction at both levels ([runs/rc_correlation.rst](runs/rc_correlation.rst)) | `make rc-correlation` on both levels of ae01165 | held-out resistance error from +11.2% / +16.2% to -1.2% / -0.6%; capacitance was already within 1% on average |
 | top GDS with each cell defined once; the read-back fails on a duplicate beyond its source's ([runs/rps_top/12_gds_merge.rst](runs/rps_top/12_gds_merge.rst)) | final stage and `make handoff`, `make handoff-bad` on the ae01165 layout | the release 1.1 layout is rejected; the new GDS holds no duplicate beyond the sources, and sign-off DRC and LVS pass on it |
 | pull queue depth outside 16 to 40 stops elaboration ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) | `make depth-range` in CI, bench, coverage and mutants of both levels | fails at 8 and 48 in Yosys, Icarus and Verilator; mutants and coverage unchanged |
+| the slice's power and IR drop at one slice's line rate: a 1000-cycle window of the `one_slice` run in which slice 0 takes one arrival per cycle, all in bank 0; the slice's M5 straps of each rail every 5.4 um instead of 10.8 um; the top's load for each slice set to its power in the top's workload run ([runs/rps_slice/06_line_rate_ir.rst](runs/rps_slice/06_line_rate_ir.rst)) | `signoff run --only power,ir` on the slice built at b2b7510, as built and with its grid rebuilt at the new pitch; bench, coverage and mutants in CI at bfb5090 | 34.33 mW; 1.71% / 1.58% at 10.8 um a rail, 0.48% / 0.78% with the grid rebuilt (an estimate on a scratch database); bench, coverage and mutants unchanged (27 and 17 of the slice's mutants, 27 and 19 of the top's) |
+| the slice's route stage repairs slew and capacitance on placement parasitics, since on global-route parasitics the router stopped with GRT-0183 at the new strap pitch | the route stage on the release build's tree database (0dfda72), then the release build's routed slice at 2b51f97 | global route with 0 overflow, setup +48.0 ps at SS, hold +12.0 ps at FF, 26 pins up to 6 ps over the slew limit for the ECO stage; the routed slice 0.48% / 0.78% at line rate |
+| the top's tree puts delay ahead of the forwarded clock's port, which shift mode times against the registers' mean clock arrival (7ebca27) | the top built to global route at b2b7510 with release 1.2's other changes (spares, route stage), then again from its tree stage with the change | without it the route stage's judge stopped at shift hold -5.1 ps at FF; with it every corner and mode passed the judge (shift hold +9.9 ps, func hold +6.6 ps at FF, func setup +17.8 ps at SS, at global route) |
 
 ## Release 1.1
 
