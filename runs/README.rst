@@ -49,6 +49,9 @@ top     6493991    --       global route, repair   +19.0     0          +5.9    
 top     6493991    --       ECO, detailed route    +59.1     0          +5.6      0         0      --          13,072     README, Release 1.2
 slice   b8e9760    40       sign-off, spares       +53.7     0          +6.2      0         0      --          18,861     README, Release 1.2
 top     b8e9760    --       sign-off, spares       +74.9     0          -41.9     --        --     --          13,072     README, Release 1.2
+slice   0dfda72    40       global route, repair   +48.0     0          +12.0     0         --     --          --         ``rps_slice/06_line_rate_ir.rst``
+top     b2b7510    --       global route, judged   +51.4     0          -5.1      0         --     --          --         ``rps_top/13_spares_route_stage.rst``
+top     7ebca27    --       global route, judged   +17.8     0          +6.6      0         --     --          --         ``rps_top/13_spares_route_stage.rst``
 ======  =========  =======  =====================  ========  =========  ========  ========  =====  ==========  =========  =====================================
 
 Area is the synthesized cell and macro area, or after the clock tree the design area that OpenROAD reports; cells are the synthesized instances, macros included.
