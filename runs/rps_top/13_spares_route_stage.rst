@@ -43,3 +43,22 @@ shift, TT   +2360.8 ps           +15.4 ps
 
 All figures are at global route, and rest on the SRAM macros' typical-only views, so they are estimates.
 The AXI4-Lite outputs, whose hold functional mode times against the same port, were repaired by the tree stage's hold session at FF and read +11.7 ps there.
+
+Detailed route
+--------------
+
+The same build at 7ebca27 then routed in 21 min on 6 threads with 0 violations, and its extracted timing read:
+
+==========  ===================  ===================
+mode        setup, worst         hold, worst
+==========  ===================  ===================
+func, SS    -1.6 ps              +22.2 ps
+func, FF    +222.6 ps            -9.4 ps
+func, TT    +139.0 ps            +6.3 ps
+shift, SS   +2311.1 ps           +19.4 ps
+shift, FF   +2380.6 ps           -9.4 ps
+shift, TT   +2336.4 ps           -8.3 ps
+==========  ===================  ===================
+
+The setup miss is the path from the core reset synchronizer's second stage to ``pull_valid``, which lost slack in the reworked route stage before too; the hold misses are register-to-register paths from the core side's configuration copies into the register file, one of them from a spare flop on its scan chain.
+These are what the ECO stage's rounds repair.
