@@ -62,3 +62,21 @@ shift, TT   +2336.4 ps           -8.3 ps
 
 The setup miss is the path from the core reset synchronizer's second stage to ``pull_valid``, which lost slack in the reworked route stage before too; the hold misses are register-to-register paths from the core side's configuration copies into the register file, one of them from a spare flop on its scan chain.
 These are what the ECO stage's rounds repair.
+
+ECO
+---
+
+The ECO stage's rounds on that database, on 6 threads:
+
+=========================  ==========================================  =============================================
+round                      repair                                      after its route (extracted)
+=========================  ==========================================  =============================================
+func, FF                   19 hold buffers; 31 split wire ends          hold +5.5 ps; routed in 15.6 min, 0 violations
+                           extended before the route
+func, SS                   141 cells added, 65 moved or resized, for   setup +7.1 ps, hold +24.3 ps, no pin over
+                           setup -1.6 ps and 157 pins over the         slew; routed in 18.5 min, 0 violations
+                           320 ps slew limit
+=========================  ==========================================  =============================================
+
+The FF round's second pass stopped with RSZ-0074 and its first stood.
+The slew misses at SS came from the extracted wires alone, as the route stage's repair on global-route parasitics had left none.
