@@ -76,7 +76,9 @@ func, FF                   19 hold buffers; 31 split wire ends          hold +5.
 func, SS                   141 cells added, 65 moved or resized, for   setup +7.1 ps, hold +24.3 ps, no pin over
                            setup -1.6 ps and 157 pins over the         slew; routed in 18.5 min, 0 violations
                            320 ps slew limit
+shift, FF                  45 hold buffers for hold -2.3 ps             hold +5.1 ps; routed in 14.4 min, 0 violations
 =========================  ==========================================  =============================================
 
 The FF round's second pass stopped with RSZ-0074 and its first stood.
 The slew misses at SS came from the extracted wires alone, as the route stage's repair on global-route parasitics had left none.
+The ECO took about 55 min on 6 threads; the final stage and sign-off were not run on this build, which stands on slice views from the slice at its release 1.1 grid.
