@@ -46,28 +46,45 @@ if {![count_misses]} {
     file mtime $::env(STAGE_OUTPUT) [clock seconds]
 } else {
     # repair in place
-    # every placed cell is locked while the new and resized ones are legalized, so that only those move. The
-    # filler cells go first, the decap cells stay
+    # every placed cell that the repair left as it was is locked while the new and resized ones are legalized,
+    # so that only those move; a resized cell that stayed locked kept its wider outline over its neighbour
+    # (DPL-0033). The filler cells go first, the decap cells stay
     foreach inst [$block getInsts] {
         if {[string match FILLER* [[$inst getMaster] getName]]} {
             odb::dbInst_destroy $inst
         }
     }
-    set locked {}
+    set masters_before [dict create]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+            dict set masters_before [$inst getName] [[$inst getMaster] getName]
         }
     }
     set cells_before [llength [$block getInsts]]
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     repair_timing -setup -setup_margin 0 -verbose
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+    set locked {}
+    set resized 0
+    dict for {name master} $masters_before {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        if {[[$inst getMaster] getName] eq $master} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        } else {
+            incr resized
+        }
+    }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    puts "eco: $resized cells resized"
+    # an overlap stops the stage here rather than after routing
+    check_placement -verbose
     puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
     # a new route of every signal and clock net
