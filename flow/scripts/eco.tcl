@@ -34,6 +34,67 @@ proc count_misses {} {
     return [expr {$electrical > 0 || $setup < 0 || $hold < $::hold_margin}]
 }
 
+# the loads of a net whose extracted slew misses the limit, in groups of at most $split_loads by halving the
+# group along its longer side, each group behind a buffer at its middle. The resizer cannot judge these nets:
+# on the release build's routed slice a BUFx16f with 86 loads read 385 ps at its far loads once extracted,
+# and 100 ps on the placement estimate that the resizer gives the nets it changes
+set split_loads 24
+proc split_groups {loads} {
+    if {[llength $loads] <= $::split_loads} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]]
+}
+proc split_slow_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set nets [dict create]
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $report] {
+        if {[catch {get_full_name [get_nets -of_objects [get_pins $pin]]} name]} {
+            continue
+        }
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    set count 0
+    dict for {name net} $nets {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                if {!$found} {
+                    lassign [[$iterm getInst] getLocation] x y
+                }
+                lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+            }
+        }
+        if {[llength $loads] <= $::split_loads} {
+            continue
+        }
+        foreach group [split_groups $loads] {
+            set xs [lmap load $group {lindex $load 1}]
+            set ys [lmap load $group {lindex $load 2}]
+            set x [microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+            set y [microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets $name] \
+                -load_pins [get_pins [lmap load $group {lindex $load 0}]] -location [list $x $y] \
+                -buffer_name eco_split_$count -net_name eco_split_net_$count
+            incr count
+        }
+        puts "eco: [llength $loads] loads of $name split in [llength [split_groups $loads]] groups"
+    }
+    return $count
+}
+
 sta::redirect_file_begin $reports/5_eco_before.rpt
 report_corner_slacks
 report_check_types -max_slew -max_capacitance -violators
@@ -61,6 +122,13 @@ if {![count_misses]} {
         }
     }
     set cells_before [llength [$block getInsts]]
+    # the nets that the repair changes get the placement estimate, the others keep their extracted
+    # parasitics; without an estimate the resizer took a changed net's wire as none (EST-0027)
+    estimate_parasitics -placement
+    foreach corner $::corners {
+        read_spef -corner $corner $::stem.spef
+    }
+    puts "eco: [split_slow_nets] buffers split slow nets"
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     repair_timing -setup -setup_margin 0 -verbose
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
