@@ -52,6 +52,11 @@ top     b8e9760    --       sign-off, spares       +74.9     0          -41.9   
 slice   0dfda72    40       global route, repair   +48.0     0          +12.0     0         --     --          --         ``rps_slice/06_line_rate_ir.rst``
 top     b2b7510    --       global route, judged   +51.4     0          -5.1      0         --     --          --         ``rps_top/13_spares_route_stage.rst``
 top     7ebca27    --       global route, judged   +17.8     0          +6.6      0         --     --          --         ``rps_top/13_spares_route_stage.rst``
+top     7ebca27    --       detailed route         -1.6      --         -9.4      0         0      --          --         ``rps_top/13_spares_route_stage.rst``
+top     7ebca27    --       ECO, detailed route    +7.1      0          +5.1      0         0      --          --         ``rps_top/13_spares_route_stage.rst``
+slice   7ebca27    40       detailed route         +14.0     0          +6.6      0         0      --          18,861     ``rps_slice/07_release_build_eco.rst``
+slice   eec059c    40       sign-off, slew FF      +11.4     0          +2.8      0         0      --          18,861     ``rps_slice/07_release_build_eco.rst``
+slice   0e09b1b    40       sign-off, slew SS      +15.8     0          +5.9      0         0      --          18,861     ``rps_slice/07_release_build_eco.rst``
 ======  =========  =======  =====================  ========  =========  ========  ========  =====  ==========  =========  =====================================
 
 Area is the synthesized cell and macro area, or after the clock tree the design area that OpenROAD reports; cells are the synthesized instances, macros included.
@@ -61,5 +66,6 @@ The top's rows from detailed route on take setup at SS and hold at FF from paras
 The slice's clean-clone row is a rebuild of the unchanged slice from an empty build folder, whose DEF and views equal those of 2b0cfde bit for bit, so its figures are that run's; the top's global-route row of 788d87b takes setup with both corners loaded.
 The rows of 6493991 are the release 1.1 design (built from an empty folder at ae01165) taken from its tree stage through the reworked route stage and ECO; its global-route row gives setup at SS and hold at FF, each in a session of its own.
 The rows of b8e9760 carry the spare cells, with the route and ECO stages of release 1.1.
+The slice's rows from 7ebca27 on are one build folder of the release build, resumed from its content stamps after each fix of the ECO script; their sign-off rows failed only the slew limit (``electrical``); the top's TNS after detailed routing was not read.
 
 Each level's ``report_excerpts.txt`` holds the worst setup path at SS and hold path at FF in each mode, the static IR drop and the final global-routing congestion of its last full sign-off run, as ``scripts/report_excerpts.py`` writes them from that run's reports.

@@ -42,6 +42,9 @@ b2b7510, ``final.odb``                      ``workload`` run      11.48 mW  not 
 2b51f97, release build, ``5_route.odb``,    line-rate window      34.33 mW  0.48% / 0.78%        path table B macro (VSS)
 laid out with straps of each rail every
 5.4 um, before its ECO stage
+0e09b1b, release build, ``final.odb``       line-rate window      34.33 mW  0.49% / 0.78%        a standard cell (VDD),
+after its ECO stage, in a full sign-off                                                          path table B macro (VSS)
+run that failed only on slew
 ==========================================  ====================  ========  ===================  ===============================
 
 The limit is 1.0% of 0.7 V (7 mV) on each rail.
@@ -56,7 +59,7 @@ This is the first attempt at a grid repair, and it meets the limit.
 The release build then laid the slice out with the new grid from its synthesis on (2b51f97, in a clean clone).
 Its route stage first stopped in design repair with GRT-0183, which 0dfda72 mended by repairing slew and capacitance on placement parasitics; the routed slice reads 34.33 mW, 24.40 mW of it in the macros, and 3.37 mV on VDD (0.48%) and 5.43 mV on VSS (0.78%), worst at path table B, as on the scratch database.
 Its activity annotation again gives ``arr_valid``, ``arr_ready``, ``pull_valid`` and ``pull_ready`` at 1 and ``arr_data[10]`` at 0 over the window.
-That build was stopped in its ECO stage for a fix of the top's tree (7ebca27), so no ECO, final or sign-off figure of this slice exists yet.
+The same build's slice after its ECO stage, in the full sign-off run at 0e09b1b (runs/rps_slice/07_release_build_eco.rst), reads 34.33 mW and 3.45 mV on VDD (0.49%, at ``_31146_``) and 5.43 mV on VSS (0.78%, at path table B); that run failed on 11 pins over the slew limit and nothing else.
 
 The macros' power is what their typical-only Liberty and the fixed estimates of the power budget give, so every figure here is an estimate.
 

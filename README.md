@@ -9,7 +9,7 @@ The block is `rps_top`, with eight hardened `rps_slice` partitions of 256 source
 
 Release 1.1 (75b6a29) signs off both levels.
 The commits after it carry the changes of release 1.2 (spare cells at both levels, a route stage that repairs hold and slew before detailed routing, an ECO route that no longer stops with DRT-1231, a merged GDS that defines each cell once, the pull queue depth guard in the RTL, and the slice's power and IR drop at one slice's line rate with its M5 straps at half the old pitch), which have not yet been built and signed off together; see Release 1.2 below.
-At one slice's line rate the slice at release 1.1's grid misses its 1.0% IR-drop share (1.71% VDD, 1.58% VSS); the new grid reads 0.48% and 0.78% on the routed slice, and both levels still have to be signed off with it.
+At one slice's line rate the slice at release 1.1's grid misses its 1.0% IR-drop share (1.71% VDD, 1.58% VSS); the slice laid out with the new grid reads 0.49% and 0.78% in its full sign-off run after the ECO stage, which failed only on 11 pins over the slew limit, and both levels still have to be signed off with it.
 `make signoff` in a clean clone of 75b6a29 gives `rps_slice` SIGNOFF PASS and `rps_top` SIGNOFF PASS, and every project check passes: scan shift through every chain, four-state reset, flat timing in both modes at SS and FF, SLVT share, floorplan, outline and channels, IR sum, hand-off views, array map and the withdrawn shape.
 That clone's build folder was filled from an empty one in the previous pass, and at 75b6a29 `make` redid the top's ECO, final stage and every sign-off step, because the ECO script was the only input whose content had changed.
 The last open item, 24 pins over the 320 ps slew limit at SS, was closed by letting slew misses on the extracted wires start an ECO round with design repair ([runs/rps_top/09_slew_eco.rst](runs/rps_top/09_slew_eco.rst)).
@@ -32,8 +32,8 @@ The top's figures come from `make signoff` at commit 75b6a29 in the clean clone,
 | slice outline at RTL freeze (`die_area_um2`) | 8,540 to 8,850 um2 | 8,717 um2 (99.0 x 88.0 um) | 2b0cfde, signoff goals |
 | slice instances | about 24,000 planned | 18,867 at synthesis (depth 40, the range's top) | d08897b, `make slice-synth` |
 | slice setup at SS / hold at FF, both modes | slack at least 0 | +24.4 ps / +7.8 ps | 2b0cfde, `signoff run signoff/rps_slice.toml --record` |
-| slice static IR drop at one slice's line rate, VDD / VSS | 1.0% | 0.48% / 0.78% (3.37 / 5.43 mV) | 2b51f97, `signoff run --only power,ir` on the routed slice of the release build before its ECO stage ([record](runs/rps_slice/06_line_rate_ir.rst)) |
-| slice power at one slice's line rate (1000 arrivals per 1000 cycles, all in bank 0) | -- | 34.33 mW, 24.40 mW of it in the macros (an estimate: typical-only macro views and the power budget's fixed macro figures) | 2b51f97, same run |
+| slice static IR drop at one slice's line rate, VDD / VSS | 1.0% | 0.49% / 0.78% (3.45 / 5.43 mV) | 0e09b1b, `signoff run signoff/rps_slice.toml --record` in the release build after its ECO stage, SIGNOFF FAIL on `electrical` alone (11 pins over the slew limit at SS; [record](runs/rps_slice/07_release_build_eco.rst)) |
+| slice power at one slice's line rate (1000 arrivals per 1000 cycles, all in bank 0) | -- | 34.33 mW, 24.40 mW of it in the macros (an estimate: typical-only macro views and the power budget's fixed macro figures) | 0e09b1b, same run |
 | slice power in the top's workload run, the top's load for each slice | -- | 11.48 mW | b2b7510, signoff power on the `workload` run ([record](runs/rps_slice/06_line_rate_ir.rst)) |
 | slice DRC, LVS | clean | clean | 2b0cfde, signoff drc, lvs |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, same figures; rebuilt from a clean clone, same DEF, LEF and Liberty bit for bit | 2b0cfde; 788d87b and 75b6a29, `make signoff` in a clean clone |
@@ -103,8 +103,8 @@ The doc/integration.rst notes describe each file.
 ## Release 1.2, in progress
 
 Release 1.2 keeps the RTL, limits and targets of release 1.1 and makes the block a base for metal-only changes.
-Each change below has landed and was run on its own level or stage, but no `make signoff` from an empty build folder has yet been made with all of them, so none of the figures in the targets table comes from release 1.2 but the slice's line-rate power and IR drop, which come from the routed slice of a release build that was stopped after routing.
-`make signoff` at 7ebca27 was started from an empty build folder in a clean clone and had not ended when these notes were written.
+Each change below has landed and was run on its own level or stage, but no `make signoff` from an empty build folder has yet been made with all of them, so none of the figures in the targets table comes from release 1.2 but the slice's line-rate power and IR drop, which come from the release build's full sign-off run of the slice after its ECO stage at 0e09b1b (SIGNOFF FAIL on the slew limit alone).
+`make signoff` was started at 7ebca27 from an empty build folder in a clean clone and resumed in the same folder after each of three fixes to the slice's ECO stage (eec059c, 0e09b1b, 7b12b38; [runs/rps_slice/07_release_build_eco.rst](runs/rps_slice/07_release_build_eco.rst)); at 7b12b38 it had not ended when these notes were written, and the top has not yet been laid out in it.
 
 | change | what was run | result |
 |---|---|---|
@@ -118,6 +118,7 @@ Each change below has landed and was run on its own level or stage, but no `make
 | the slice's power and IR drop at one slice's line rate: a 1000-cycle window of the `one_slice` run in which slice 0 takes one arrival per cycle, all in bank 0; the slice's M5 straps of each rail every 5.4 um instead of 10.8 um; the top's load for each slice set to its power in the top's workload run ([runs/rps_slice/06_line_rate_ir.rst](runs/rps_slice/06_line_rate_ir.rst)) | `signoff run --only power,ir` on the slice built at b2b7510, as built and with its grid rebuilt at the new pitch; bench, coverage and mutants in CI at bfb5090 | 34.33 mW; 1.71% / 1.58% at 10.8 um a rail, 0.48% / 0.78% with the grid rebuilt (an estimate on a scratch database); bench, coverage and mutants unchanged (27 and 17 of the slice's mutants, 27 and 19 of the top's) |
 | the slice's route stage repairs slew and capacitance on placement parasitics, since on global-route parasitics the router stopped with GRT-0183 at the new strap pitch | the route stage on the release build's tree database (0dfda72), then the release build's routed slice at 2b51f97 | global route with 0 overflow, setup +48.0 ps at SS, hold +12.0 ps at FF, 26 pins up to 6 ps over the slew limit for the ECO stage; the routed slice 0.48% / 0.78% at line rate |
 | the top's tree puts delay ahead of the forwarded clock's port, which shift mode times against the registers' mean clock arrival (7ebca27) | the top built to global route at b2b7510 with release 1.2's other changes (spares, route stage), then again from its tree stage with the change | without it the route stage's judge stopped at shift hold -5.1 ps at FF; with it every corner and mode passed the judge (shift hold +9.9 ps, func hold +6.6 ps at FF, func setup +17.8 ps at SS, at global route); after detailed routing (0 violations) the extracted wires read setup -1.6 ps at SS and hold -9.4 ps at FF, and the ECO's three rounds (19 hold buffers at FF; 141 cells for setup and 157 slew pins at SS; 45 hold buffers in shift mode at FF) each routed clean in their first attempt and read, each after its own round, hold +5.5 ps (func) and +5.1 ps (shift) at FF and setup +7.1 ps at SS with no slew miss; final stage and sign-off not run on that build ([runs/rps_top/13_spares_route_stage.rst](runs/rps_top/13_spares_route_stage.rst)) |
+| the slice's ECO stage: resized cells are legalized (DPL-0033 after routing at 7ebca27); nets with more than 24 loads whose extracted slew lies above the repair's aim are split behind buffers; changed nets take the placement estimate instead of no wire (EST-0027); the repair aims 25% under the slew limit, and a second round of repair and routing runs on a miss ([runs/rps_slice/07_release_build_eco.rst](runs/rps_slice/07_release_build_eco.rst)) | the release build's ECO stage and slice sign-off at eec059c and 0e09b1b; 7b12b38 up to legalization on the routed slice | eec059c: 16 pins of one 86-load net over the slew limit at FF (329 ps); 0e09b1b: those clean, 11 pins of an 18-load net over at SS (328 ps), every other sign-off check passed (setup +15.8 ps, hold +5.9 ps, IR 0.49% / 0.78%); 7b12b38: 9 nets split, setup +54.9 ps and hold +8.8 ps before its route, result not yet read |
 
 ## Release 1.1
 
