@@ -85,7 +85,25 @@ On the routed slice, up to legalization: 9 nets split with 32 buffers, then 23 b
 Fourth run, 7b12b38
 -------------------
 
-Started at 11:44 from the same build folder; its figures follow in the next change of this record.
+Round 1 on the routed slice of the same build folder:
+
+.. code-block:: text
+
+   eco: 150 slew or capacitance misses, worst setup slack 14.0 ps, worst hold slack 6.6 ps
+   eco: 87 loads of net625, up to 385.6 ps, split in 4 groups
+   (8 more nets split; the tie net of the write masks is left alone)
+   eco: round 1, 32 buffers split slow nets
+   eco: round 1, 5 cells resized
+   eco: round 1, 52 cells added
+   eco: round 1, 0 violations after detailed routing
+   eco: 25 slew or capacitance misses, worst setup slack 25.0 ps, worst hold slack 0.4 ps
+
+The split nets were clean, setup rose to +25.0 ps at SS, and hold at FF fell to +0.4 ps.
+The 25 misses are loads of three pull queue data nets, each a BUFx2 (``place998``, ``place965``, ``place970``) driving one bit of the 16 queue entries: ``place998/A`` 345.3 ps, the ``data[35]`` registers 330 to 338 ps, the ``data[9]`` registers up to 320.4 ps.
+On the placement estimate the repair had left ``place998/A`` at 220.5 ps, so on these nets the routed and extracted slew is about 1.6 times the estimate, and aiming 25% under the limit does not cover them.
+The stage then began its second round on the new extraction; it had not ended when this record was written, so whether the second round clears these nets is not known.
+
+What is not yet understood: why the estimate reads these queue data nets so low (the layer values of the estimate were fitted to extraction within a few percent per unit length in the RC correlation record of release 1.2, so the routed length of these nets, not the layer values, is the likely gap; not measured).
 
 Durations
 ---------

@@ -118,7 +118,7 @@ Each change below has landed and was run on its own level or stage, but no `make
 | the slice's power and IR drop at one slice's line rate: a 1000-cycle window of the `one_slice` run in which slice 0 takes one arrival per cycle, all in bank 0; the slice's M5 straps of each rail every 5.4 um instead of 10.8 um; the top's load for each slice set to its power in the top's workload run ([runs/rps_slice/06_line_rate_ir.rst](runs/rps_slice/06_line_rate_ir.rst)) | `signoff run --only power,ir` on the slice built at b2b7510, as built and with its grid rebuilt at the new pitch; bench, coverage and mutants in CI at bfb5090 | 34.33 mW; 1.71% / 1.58% at 10.8 um a rail, 0.48% / 0.78% with the grid rebuilt (an estimate on a scratch database); bench, coverage and mutants unchanged (27 and 17 of the slice's mutants, 27 and 19 of the top's) |
 | the slice's route stage repairs slew and capacitance on placement parasitics, since on global-route parasitics the router stopped with GRT-0183 at the new strap pitch | the route stage on the release build's tree database (0dfda72), then the release build's routed slice at 2b51f97 | global route with 0 overflow, setup +48.0 ps at SS, hold +12.0 ps at FF, 26 pins up to 6 ps over the slew limit for the ECO stage; the routed slice 0.48% / 0.78% at line rate |
 | the top's tree puts delay ahead of the forwarded clock's port, which shift mode times against the registers' mean clock arrival (7ebca27) | the top built to global route at b2b7510 with release 1.2's other changes (spares, route stage), then again from its tree stage with the change | without it the route stage's judge stopped at shift hold -5.1 ps at FF; with it every corner and mode passed the judge (shift hold +9.9 ps, func hold +6.6 ps at FF, func setup +17.8 ps at SS, at global route); after detailed routing (0 violations) the extracted wires read setup -1.6 ps at SS and hold -9.4 ps at FF, and the ECO's three rounds (19 hold buffers at FF; 141 cells for setup and 157 slew pins at SS; 45 hold buffers in shift mode at FF) each routed clean in their first attempt and read, each after its own round, hold +5.5 ps (func) and +5.1 ps (shift) at FF and setup +7.1 ps at SS with no slew miss; final stage and sign-off not run on that build ([runs/rps_top/13_spares_route_stage.rst](runs/rps_top/13_spares_route_stage.rst)) |
-| the slice's ECO stage: resized cells are legalized (DPL-0033 after routing at 7ebca27); nets with more than 24 loads whose extracted slew lies above the repair's aim are split behind buffers; changed nets take the placement estimate instead of no wire (EST-0027); the repair aims 25% under the slew limit, and a second round of repair and routing runs on a miss ([runs/rps_slice/07_release_build_eco.rst](runs/rps_slice/07_release_build_eco.rst)) | the release build's ECO stage and slice sign-off at eec059c and 0e09b1b; 7b12b38 up to legalization on the routed slice | eec059c: 16 pins of one 86-load net over the slew limit at FF (329 ps); 0e09b1b: those clean, 11 pins of an 18-load net over at SS (328 ps), every other sign-off check passed (setup +15.8 ps, hold +5.9 ps, IR 0.49% / 0.78%); 7b12b38: 9 nets split, setup +54.9 ps and hold +8.8 ps before its route, result not yet read |
+| the slice's ECO stage: resized cells are legalized (DPL-0033 after routing at 7ebca27); nets with more than 24 loads whose extracted slew lies above the repair's aim are split behind buffers; changed nets take the placement estimate instead of no wire (EST-0027); the repair aims 25% under the slew limit, and a second round of repair and routing runs on a miss ([runs/rps_slice/07_release_build_eco.rst](runs/rps_slice/07_release_build_eco.rst)) | the release build's ECO stage and slice sign-off at eec059c and 0e09b1b; 7b12b38 up to legalization on the routed slice | eec059c: 16 pins of one 86-load net over the slew limit at FF (329 ps); 0e09b1b: those clean, 11 pins of an 18-load net over at SS (328 ps), every other sign-off check passed (setup +15.8 ps, hold +5.9 ps, IR 0.49% / 0.78%); 7b12b38: round 1 split 9 nets and routed clean (setup +25.0 ps, hold +0.4 ps at FF), and left 25 pins of three 16-entry pull queue data nets over the limit (up to 345 ps at SS, 1.6 times their placement estimate); its second round had not ended at this writing |
 
 ## Release 1.1
 
