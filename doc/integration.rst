@@ -199,19 +199,23 @@ Each strap layer carries VDD and VSS by turns.
 =========  ========  ========================  ===============================================================
 layer      width     pitch of each net         position
 =========  ========  ========================  ===============================================================
-M9         1.6 um    21.6 um                   VDD at x = 6.48 + 21.6k, VSS 10.8 um east of each, full height
+M9         1.6 um    5.4 um                    VDD at x = 6.48 + 5.4k, VSS 2.7 um east of each, full height
 M8         0.64 um   10.8 um                   VDD at y = 11.34 + 10.8k, VSS at y = 16.74 + 10.8k, full width
-M8         0.64 um   one per slice row         one more VSS strap across the middle of each row, y = 62.64 and
-                                               159.84
+M8         0.64 um   10.8 um, in each slice    VDD at y = b + 5.4 + 10.8k and VSS at y = b + 10.8 + 10.8k over
+           row                                 the slice row whose south edge is b (19.44 and 116.64), the VSS
+                                               strap at b + 43.2 left out, full width
+M8         0.48 um   four in each slice row    VDD at b + 41.8 and b + 44.51, VSS at b + 43.51 and b + 47.2,
+                                               around the middle of the slices (b + 44.01), full width
 M5, top    0.216 um  5.4 um                    VSS at x = 2.43 + 5.4k, VDD 2.7 um east of each, outside the
                                                slices
 M5, slice  0.216 um  5.4 um                    VSS at x = 2.472 + 5.4k, VDD 2.7 um east of each, in slice
                                                coordinates
 =========  ========  ========================  ===============================================================
 
-The row pitch of the slices is 97.2 um, nine strap pairs, so the M8 straps cross every slice at the same local heights: VDD at 2.7 um above its south edge and every 10.8 um, VSS at 8.1 um and every 10.8 um.
-The slice's own IR-drop analysis takes its supply only at those 144 crossings of each rail.
-It draws the power of one slice at line rate, one arrival per cycle all in one bank, which is the slice's worst case (specification, Memories); the top's analysis draws at each slice its power in the top's own workload run, since the eight slices share one arrival per cycle.
+The row pitch of the slices is 97.2 um, nine strap pairs, so the M8 straps of the first row cross every slice at the same local heights: VDD at 2.7 um above its south edge and every 10.8 um, VSS at 8.1 um and every 10.8 um.
+The slice's own IR-drop analysis takes its supply only at those 144 crossings of each rail, and leaves out the further straps of the slice rows.
+It draws the power of one slice at line rate, one arrival per cycle all in one bank, which is the slice's worst case (specification, Memories).
+The top's analysis draws that same power at every slice at once, so that its drop to each slice holds in the state in which the slice's own drop is computed.
 
 The top's IR-drop analysis takes its supply from bumps on the M9 straps:
 
@@ -219,12 +223,13 @@ The top's IR-drop analysis takes its supply from bumps on the M9 straps:
 item                      value
 ========================  ==================================================================================
 rows                      8, 26.80 um apart, centred at y = 9.07 to 196.67
-columns                   10, 43.2 um apart (two M9 strap pairs)
-VDD pad                   on the VDD strap at x = 28.08 + 43.2c
-VSS pad                   on the VSS strap 10.8 um east of the column
+columns                   10, 43.2 um apart (eight M9 strap pairs)
+VDD pad                   centred on the VDD strap at x = 28.08 + 43.2c
+VSS pad                   centred on the VSS strap 8.1 um east of the column
 rails by turns            each row alternates VDD and VSS along its columns, and the next row starts with
                           the other rail
-pad                       16 um along its strap, taken as 9 points 2 um apart
+pad                       16 um square, over three straps of its rail (the one under its centre and those
+                          5.4 um to each side), each taken as 9 points 2 um apart along the pad
 count                     40 VDD and 40 VSS
 ========================  ==================================================================================
 
@@ -244,7 +249,7 @@ both                                                                            
 
 The sum is checked by ``make ir-sum`` on both levels' sign-off reports.
 The 3% is counted from the bump points, and the drop in the package and in the chip's distribution above M9 is not in it.
-The slice's analysis takes no supply from the top's middle VSS strap, so its VSS figure leaves that strap out.
+The slice's analysis takes no supply from the further M8 straps of the slice rows, so its figures leave them out.
 The measured drops of both levels, with their runs, are in the README (Targets and measured results).
 
 Scan

@@ -276,10 +276,11 @@ Power and IR drop
 -----------------
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 1.0% inside the slice, from its M5 straps, and 2.0% at the top from the supply bumps to the slice's M5 straps.
-The top's M8 straps cross each slice at a pitch of about 10 um, and the slice's IR analysis is fed only at those crossing points, so the drop along the slice's M5 between the top's via stacks is counted in the slice's share.
-The top's analysis takes each slice as one load at the middle of its M5 straps, so the top's figure also holds the M5 from the nearest crossing to that middle, and one more VSS strap on M8 crosses each slice there.
-That load is the slice's power in the top's own workload run, 11.48 mW, because the eight slices share one arrival per cycle and only one of them at a time can take all of it.
-Each row of supply bumps carries VDD and VSS by turns, so that the bumps of both rails lie at like distances from the slices.
+The top's M8 straps cross each slice every 2.7 um, in pairs of one rail, VDD and VSS by turns, and the slice's IR analysis is fed only at the crossings of one set of them, VDD at 2.7 um above the slice's south edge and VSS at 8.1 um, each every 10.8 um, so the drop along the slice's M5 between those via stacks is counted in the slice's share and the further straps only lower it.
+The top's analysis takes each slice as one load at the middle of its M5 straps, so the top's figure also holds the via stacks and the M5 from the crossings nearest that middle; four narrower M8 straps, two of each rail, cross each slice within 3.2 um of its middle for that reason.
+That load is the slice's own sign-off power, at line rate in one bank, at every slice at once: a slice's drop adds to the top's drop to that slice only when both are computed in the same state, and sign-off gives all copies of a hardened block one load.
+Since the eight slices share one arrival per cycle, at most one of them draws that much at a time, so the top's figure bounds every state of the block.
+Each row of supply bumps carries VDD and VSS by turns, so that the bumps of both rails lie at like distances from the slices, and each bump's pad lies over three M9 straps of its rail.
 The macro powers of 1.2 mW for each 128x64 and 0.8 mW for each 64x64 are estimates added to what their Liberty gives.
 
 Floorplan

@@ -21,16 +21,29 @@ set m9_strap_width 1.6
 set vdd_height 2.7
 set strap_offset [expr {fmod($south_row + $vdd_height - $core_bottom, 2 * $strap_step)}]
 
-# one more VSS strap across the middle of each slice, midway between the VSS strap below and the VDD strap
-# above (43.2 um up). The IR-drop analysis draws a slice's current at the middle of its M5 straps, 44.01 um
-# up, where the nearest VDD strap is 1.89 um away and the nearest VSS strap 3.51 um, and that stretch of
-# M5 alone read 4.6 mV on VDD against 7.9 mV on VSS. pdngen leaves out, without a message, a strap placed
-# 1.89 um below the middle, so the check at the end looks for this one too
+# more M8 straps over each slice, at heights from its south edge. The IR-drop analysis draws a slice's
+# current at the middle of its M5 straps, 44.01 um up, so most of it passes through the via stacks nearest
+# to the middle: a second set of straps 2.7 um above the first (VDD at 5.4 um and every 10.8 um on, VSS at
+# 10.8 um and on), leaving out the one at 43.2 um, and four narrower straps around the middle, VDD at
+# 41.8 and 44.51 um and VSS at 43.51 and 47.2 um. pdngen leaves out, without a message, a 640 nm strap
+# less than about 1 um from another one (0.86 um was dropped, 1.16 um kept), but keeps a 480 nm strap 0.52 um
+# from another 480 nm one and 0.74 um from a 640 nm one, so the straps at the middle are 480 nm wide, and
+# the check at the end looks for every strap of this list
 set slice_bottoms [lsort -unique -real [lmap inst [slices] {microns [[$inst getBBox] yMin]}]]
 set slice_height [microns [[[lindex [slices] 0] getBBox] getDY]]
 set vss_height [expr {$vdd_height + $strap_step}]
-set middle_height [expr {$vss_height + $strap_step / 2 \
-    + floor(($slice_height / 2 - $vss_height) / (2 * $strap_step)) * 2 * $strap_step}]
+set middle_width 0.48
+set middle [expr {$slice_height / 2}]
+set slice_straps {}
+for {set y [expr {$vdd_height + $strap_step / 2}]} {$y < $slice_height - 0.5} {set y [expr {$y + 2 * $strap_step}]} {
+    foreach {net height} [list VDD $y VSS [expr {$y + $strap_step}]] {
+        if {$height < $slice_height - 0.5 && abs($height - $middle) > 2.2} {
+            lappend slice_straps $net $height $strap_width
+        }
+    }
+}
+lappend slice_straps VDD [expr {$middle - 2.21}] $middle_width VSS [expr {$middle - 0.5}] $middle_width \
+    VDD [expr {$middle + 0.5}] $middle_width VSS [expr {$middle + 3.19}] $middle_width
 set core_height [microns [[$block getCoreArea] dy]]
 
 # the top's own rails, with M5 straps close enough that each channel between slices has both supplies
@@ -48,11 +61,14 @@ add_pdn_stripe -grid core -layer M5 -width $rail_width -spacing [expr {$rail_ste
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$strap_step - $strap_width}] \
     -pitch [expr {2 * $strap_step}] -offset $strap_offset -starts_with POWER
 foreach bottom $slice_bottoms {
-    add_pdn_stripe -grid core -layer M8 -width $strap_width -nets VSS -pitch $core_height \
-        -offset [expr {$bottom + $middle_height - $core_bottom}]
+    foreach {net height width} $slice_straps {
+        add_pdn_stripe -grid core -layer M8 -width $width -nets $net -pitch $core_height \
+            -offset [expr {$bottom + $height - $core_bottom}]
+    }
 }
-add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing [expr {2 * $strap_step - $m9_strap_width}] \
-    -pitch [expr {4 * $strap_step}] -offset $strap_step -starts_with POWER
+# M9 straps, VDD and VSS by turns every 2.7 um, so that a bump's 16 um pad lies over three straps of its rail
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing [expr {$strap_step / 2 - $m9_strap_width}] \
+    -pitch $strap_step -offset $strap_step -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
@@ -79,7 +95,7 @@ foreach inst [slices] {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# M8 straps at the heights that each slice's IR-drop analysis assumes, and across its middle
+# M8 straps at the heights that each slice's IR-drop analysis assumes, and the slice's further straps
 set dbu [$block getDbUnitsPerMicron]
 foreach net {VDD VSS} {
     set centres($net) {}
@@ -101,9 +117,11 @@ foreach inst [slices] {
             }
         }
     }
-    set y [expr {$bottom + round($middle_height * $dbu)}]
-    if {$y ni $centres(VSS)} {
-        error "pdn: no VSS strap on M8 at [format %.3f $middle_height] um, across the middle of [$inst getName]"
+    foreach {net height width} $slice_straps {
+        set y [expr {$bottom + round($height * $dbu)}]
+        if {$y ni $centres($net)} {
+            error "pdn: no $net strap on M8 at [format %.3f $height] um in [$inst getName]"
+        }
     }
 }
 
