@@ -226,6 +226,16 @@ $(TOP)/6_final.odb: $(TOP)/stamps/final
 top-bumps: $(TOP)/6_final.odb
 	BUMPS_DATABASE=$(TOP)/6_final.odb openroad -exit -no_init -no_splash flow/top/bumps.tcl
 
+# the sign-off configuration's source points against what bumps.tcl prints on the grid database, whose M9
+# straps the later stages keep, then the case that the comparison must reject (status 1, not 2, which is a
+# file that cannot be read): the same output with one point moved
+.PHONY: top-bumps-check
+top-bumps-check: $(TOP)/2_3_pdn.odb
+	BUMPS_DATABASE=$(TOP)/2_3_pdn.odb openroad -exit -no_init -no_splash flow/top/bumps.tcl > $(TOP)/bumps.txt
+	scripts/check_bumps.py signoff/rps_top.toml $(TOP)/bumps.txt
+	sed '0,/^    \["M9", /s/^    \["M9", /    ["M9", 1/' $(TOP)/bumps.txt > $(TOP)/bumps_moved.txt
+	scripts/check_bumps.py signoff/rps_top.toml $(TOP)/bumps_moved.txt; test $$? -eq 1
+
 # each rail's static drop summed over both levels' sign-off runs, after the case that the sum must reject
 # (status 1, not 2, which is a sum that cannot be formed)
 IR_TOP_REPORT ?= build/so/top_full/report.json

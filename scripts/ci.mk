@@ -22,6 +22,7 @@ ci-flow:
 	$(MAKE) --no-print-directory slice-early-views
 	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/rps_top.toml --early build/rps_top/1_synth.v
+	$(MAKE) --no-print-directory top-bumps-check
 
 ci-checks:
 	$(MAKE) --no-print-directory four-state
