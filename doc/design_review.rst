@@ -156,8 +156,8 @@ The plan as changed by the rows above was reviewed again in the same way.
    * - T5
      - When all traffic goes to one slice and bank, four of its six macros read and write every cycle, and clock gating saves nothing.
      - medium
-     - The power figure is the plan's own (4.3 mW free-running, 3.6 times). The slice's power and IR analysis averages over 1000 cycles in which slice 0 takes one arrival per cycle, all in bank 0, and its M5 straps of each rail stand 5.4 um apart, so that a VDD strap crosses every macro at the middle of its supply pins; the slice after its ECO stage reads 0.49% on VDD and 0.78% on VSS there.
-     - signoff power and ir of ``rps_slice``
+     - The power figure is the plan's own (4.3 mW free-running, 3.6 times). The slice's power and IR analysis averages over 1000 cycles in which slice 0 takes one arrival per cycle, all in bank 0, and its M5 straps of each rail stand 5.4 um apart, so that a VDD strap crosses every macro at the middle of its supply pins. The top's IR analysis draws that same power at every slice, so that the top's drop to a slice and the slice's own drop hold in one state and add; the top's grid has more M8 straps over each slice, four of them close to its middle, and M9 straps that put three under each bump's pad. The measured drops of both levels are in the README (Targets and measured results).
+     - signoff power and ir of ``rps_slice`` and ``rps_top``, ``make ir-sum``
    * - T6
      - The cycle at which a lagging flag reaches the picker is unspecified, so a later round robin cannot be predicted.
      - medium
