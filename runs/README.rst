@@ -57,6 +57,9 @@ top     7ebca27    --       ECO, detailed route    +7.1      0          +5.1    
 slice   7ebca27    40       detailed route         +14.0     0          +6.6      0         0      --          18,861     ``rps_slice/07_release_build_eco.rst``
 slice   eec059c    40       sign-off, slew FF      +11.4     0          +2.8      0         0      --          18,861     ``rps_slice/07_release_build_eco.rst``
 slice   0e09b1b    40       sign-off, slew SS      +15.8     0          +5.9      0         0      --          18,861     ``rps_slice/07_release_build_eco.rst``
+top     75b2c38    --       global route, grid     +54.6     0          --        0         --     --          --         ``rps_top/14_line_rate_grid.rst``
+top     75b2c38    --       detailed route, grid   --        --         --        0         0      --          --         ``rps_top/14_line_rate_grid.rst``
+slice   75b2c38    40       sign-off, release      +25.9     0          +5.8      0         0      --          18,861     ``rps_slice/07_release_build_eco.rst``
 ======  =========  =======  =====================  ========  =========  ========  ========  =====  ==========  =========  =====================================
 
 Area is the synthesized cell and macro area, or after the clock tree the design area that OpenROAD reports; cells are the synthesized instances, macros included.

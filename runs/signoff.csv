@@ -1,19 +1,23 @@
 name,figure,value
 rps_slice,bench_arrivals_per_kcycle,1000
 rps_slice,bench_latency_cycles,12
+rps_slice,bench_line_rate_arrivals_per_kcycle,1000
+rps_slice,bench_line_rate_from_ns,4258
+rps_slice,bench_line_rate_pulls_per_kcycle,1000
+rps_slice,bench_line_rate_to_ns,5508
 rps_slice,bench_pulls_per_kcycle,1000
-rps_slice,cell_area_um2,3458.7
+rps_slice,cell_area_um2,3526.81
 rps_slice,core_area_um2,8317.77
 rps_slice,die_area_um2,8717.15
 rps_slice,excepted_endpoints,0
 rps_slice,exceptions,2
-rps_slice,hold_slack_ns,0.007822
+rps_slice,hold_slack_ns,0.005791
 rps_slice,period_ns,1.25
-rps_slice,power_mw,11.341
-rps_slice,setup_slack_ns,0.024436
+rps_slice,power_mw,34.3264
+rps_slice,setup_slack_ns,0.0259
 rps_slice,synth_cells,18861
-rps_slice,timed_endpoints,19240
-rps_slice,wire_length_um,151653
+rps_slice,timed_endpoints,19366
+rps_slice,wire_length_um,155752
 rps_top,bench_arrivals_per_kcycle,1000
 rps_top,bench_latency_cycles,12
 rps_top,bench_pulls_per_kcycle,1000

@@ -101,7 +101,28 @@ Round 1 on the routed slice of the same build folder:
 The split nets were clean, setup rose to +25.0 ps at SS, and hold at FF fell to +0.4 ps.
 The 25 misses are loads of three pull queue data nets, each a BUFx2 (``place998``, ``place965``, ``place970``) driving one bit of the 16 queue entries: ``place998/A`` 345.3 ps, the ``data[35]`` registers 330 to 338 ps, the ``data[9]`` registers up to 320.4 ps.
 On the placement estimate the repair had left ``place998/A`` at 220.5 ps, so on these nets the routed and extracted slew is about 1.6 times the estimate, and aiming 25% under the limit does not cover them.
-The stage then began its second round on the new extraction; it had not ended when this record was written, so whether the second round clears these nets is not known.
+The stage then began its second round on the new extraction; the build folder was lost with its machine before the round ended.
+By then the stage had already written its output database after round 1, so a stopped second round leaves a database that a later ``make`` takes for the stage's result; the stage is unchanged and this stands as a weakness.
+
+Release build at 75b2c38
+------------------------
+
+``make signoff`` from an empty build folder in a clean clone at 75b2c38, whose slice flow is that of 7b12b38, ran the stage's two rounds in one session.
+Round 1 read and did exactly what is given above; round 2, on round 1's extraction:
+
+.. code-block:: text
+
+   eco: 44 loads of net918, up to 246.2 ps, split in 2 groups
+   eco: 48 loads of net725, up to 265.5 ps, split in 2 groups
+   eco: round 2, 4 buffers split slow nets
+   eco: round 2, 0 cells resized
+   eco: round 2, 11 cells added
+   eco: round 2, 0 violations after detailed routing
+   eco: 0 slew or capacitance misses, worst setup slack 25.9 ps, worst hold slack 6.9 ps
+
+The repair of round 2 found 4 slew violations on the extracted wires and the estimate of the changed nets, and inserted 6 buffers on 4 nets and one hold buffer; the log does not name those nets.
+The slice's sign-off on that build (``signoff run signoff/rps_slice.toml --record``, 6 threads, beside the top's layout) gave SIGNOFF PASS, 27 checks passed: setup +25.9 ps at SS, hold +5.8 ps at FF (``pull_data[43]``), worst slew 295.3 ps against 320 ps, power 34.33 mW at the line-rate window (24.40 mW of it in the macros, an estimate on typical-only macro views and the power budget's fixed macro figures), static IR drop 0.49% on VDD (3.45 mV) and 0.78% on VSS (5.43 mV), DRC and LVS clean.
+The grid and the line-rate window are those of the earlier runs, so the IR figures equal theirs.
 
 What is not yet understood: why the estimate reads these queue data nets so low (the layer values of the estimate were fitted to extraction within a few percent per unit length in the RC correlation record of release 1.2, so the routed length of these nets, not the layer values, is the likely gap; not measured).
 
@@ -109,3 +130,4 @@ Durations
 ---------
 
 On 8 threads the ECO stage took 61.5 min at 7ebca27 (stopped by the check after routing), 50.8 min at eec059c and 49.2 min at 0e09b1b, most of it the new route of every net; each sign-off of the slice took about 8 min on 6 threads (496 s and 472 s).
+At 75b2c38 the stage took 123 min on 8 threads for both rounds (7,384 s), most of it the two new routes of every net.

@@ -8,17 +8,16 @@ The block is `rps_top`, with eight hardened `rps_slice` partitions of 256 source
 ![rps_top after routing](runs/rps_top/routed.png)
 
 Release 1.1 (75b6a29) signs off both levels.
-The commits after it carry the changes of release 1.2 (spare cells at both levels, a route stage that repairs hold and slew before detailed routing, an ECO route that no longer stops with DRT-1231, a merged GDS that defines each cell once, the pull queue depth guard in the RTL, and the slice's power and IR drop at one slice's line rate with its M5 straps at half the old pitch), which have not yet been built and signed off together; see Release 1.2 below.
-At one slice's line rate the slice at release 1.1's grid misses its 1.0% IR-drop share (1.71% VDD, 1.58% VSS); the slice laid out with the new grid reads 0.49% and 0.78% in its full sign-off run after the ECO stage, which failed only on 11 pins over the slew limit, and both levels still have to be signed off with it.
-`make signoff` in a clean clone of 75b6a29 gives `rps_slice` SIGNOFF PASS and `rps_top` SIGNOFF PASS, and every project check passes: scan shift through every chain, four-state reset, flat timing in both modes at SS and FF, SLVT share, floorplan, outline and channels, IR sum, hand-off views, array map and the withdrawn shape.
-That clone's build folder was filled from an empty one in the previous pass, and at 75b6a29 `make` redid the top's ECO, final stage and every sign-off step, because the ECO script was the only input whose content had changed.
-The last open item, 24 pins over the 320 ps slew limit at SS, was closed by letting slew misses on the extracted wires start an ECO round with design repair ([runs/rps_top/09_slew_eco.rst](runs/rps_top/09_slew_eco.rst)).
+The commits after it carry the changes of release 1.2 (spare cells at both levels, a route stage that repairs hold and slew before detailed routing, an ECO route that no longer stops with DRT-1231, a merged GDS that defines each cell once, the pull queue depth guard in the RTL, the slice's power and IR drop at one slice's line rate with its M5 straps at half the old pitch, and the top's IR drop with every slice at that power on a denser top grid); see Release 1.2 below.
+In the release 1.2 build (`make signoff` at 75b2c38 from an empty build folder in a clean clone) the slice gives SIGNOFF PASS at its line rate: 0.49% VDD and 0.78% VSS against its 1.0% share, setup +25.9 ps, hold +5.8 ps.
+The top's sign-off, the IR sum of both levels and the project checks of that build had not run when these notes were written, so release 1.2 is not signed off; the top's grid was chosen on a scratch estimate of 1.28% / 1.42% against its 2.0% share ([runs/rps_top/14_line_rate_grid.rst](runs/rps_top/14_line_rate_grid.rst)).
+`make signoff` in a clean clone of 75b6a29 gives `rps_slice` SIGNOFF PASS and `rps_top` SIGNOFF PASS, and every project check passes: scan shift through every chain, four-state reset, flat timing in both modes at SS and FF, SLVT share, floorplan, outline and channels, IR sum, hand-off views, array map and the withdrawn shape; that slice was analysed at 8% of its line rate and the top with each slice at 11.34 mW.
 `signoff/pending` is empty.
-Hold at FF is thin (+5.1 ps with the slices' views, +1.6 ps in flat timing), and the figures rest on the SRAM macros' typical-only timing views with a 10% derate, so timing and power figures are estimates.
+Hold at FF is thin (+5.8 ps in the slice, +5.1 ps at the top with the slices' views and +1.6 ps in flat timing at release 1.1), and the figures rest on the SRAM macros' typical-only timing views with a 10% derate, so timing and power figures are estimates.
 
 ## Targets and measured results
 
-The top's figures come from `make signoff` at commit 75b6a29 in the clean clone, whose top differs from 788d87b only from the ECO on; the slice's from 2b0cfde, whose layout is unchanged since and which the same run signed off again with the same figures.
+The top's figures come from `make signoff` at commit 75b6a29 (release 1.1) in its clean clone. The slice's timing, power, IR drop, DRC, LVS and sign-off rows come from the release 1.2 build, `make signoff` at 75b2c38 from an empty build folder in a clean clone, whose top was still being laid out when these notes were written. Other rows name their own commit.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -31,12 +30,12 @@ The top's figures come from `make signoff` at commit 75b6a29 in the clean clone,
 | withdrawn 256x128 shape in any netlist | none | none, the hand-off netlists included | 75b6a29, `make signoff` step withdrawn-shape |
 | slice outline at RTL freeze (`die_area_um2`) | 8,540 to 8,850 um2 | 8,717 um2 (99.0 x 88.0 um) | 2b0cfde, signoff goals |
 | slice instances | about 24,000 planned | 18,867 at synthesis (depth 40, the range's top) | d08897b, `make slice-synth` |
-| slice setup at SS / hold at FF, both modes | slack at least 0 | +24.4 ps / +7.8 ps | 2b0cfde, `signoff run signoff/rps_slice.toml --record` |
-| slice static IR drop at one slice's line rate, VDD / VSS | 1.0% | 0.49% / 0.78% (3.45 / 5.43 mV) | 0e09b1b, `signoff run signoff/rps_slice.toml --record` in the release build after its ECO stage, SIGNOFF FAIL on `electrical` alone (11 pins over the slew limit at SS; [record](runs/rps_slice/07_release_build_eco.rst)) |
-| slice power at one slice's line rate (1000 arrivals per 1000 cycles, all in bank 0) | -- | 34.33 mW, 24.40 mW of it in the macros (an estimate: typical-only macro views and the power budget's fixed macro figures) | 0e09b1b, same run |
-| slice power in the top's workload run, the top's load for each slice | -- | 11.48 mW | b2b7510, signoff power on the `workload` run ([record](runs/rps_slice/06_line_rate_ir.rst)) |
-| slice DRC, LVS | clean | clean | 2b0cfde, signoff drc, lvs |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, same figures; rebuilt from a clean clone, same DEF, LEF and Liberty bit for bit | 2b0cfde; 788d87b and 75b6a29, `make signoff` in a clean clone |
+| slice setup at SS / hold at FF, both modes | slack at least 0 | +25.9 ps / +5.8 ps | 75b2c38, `make signoff` at 75b2c38 from an empty build folder in a clean clone (slice sign-off; [record](runs/rps_slice/07_release_build_eco.rst)) |
+| slice static IR drop at one slice's line rate, VDD / VSS | 1.0% | 0.49% / 0.78% (3.45 / 5.43 mV) | 75b2c38, same run |
+| slice power at one slice's line rate (1000 arrivals per 1000 cycles, all in bank 0) | -- | 34.33 mW, 24.40 mW of it in the macros (an estimate: typical-only macro views and the power budget's fixed macro figures) | 75b2c38, same run |
+| the top's load for each slice in its IR-drop analysis | the slice's line-rate power at every slice | the slice's own sign-off power, sign-off's default for a hardened block (no override) | 75b2c38, `signoff/rps_top.toml` |
+| slice DRC, LVS | clean | clean | 75b2c38, same run |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed; worst slew 295.3 ps against 320 ps) | 75b2c38, same run |
 | scan chains | at most about 2,200 flops | slice 2,136 and 2,135; top's own 1,922 and 1,923; all 18 flushed and shifted in simulation | 75b6a29, `make scan-shift` |
 | top outline and channels (`die_area_um2` at most 95,000 um2) | near 2.2:1, at most 10 um | 452.8 x 205.7 um (2.20, 93,157 um2), 8.10 and 9.18 um | 75b6a29, `make check-floorplan`, signoff goals |
 | SLVT share | at most 25% | slice 10.5%, top 3.3% | 75b6a29, `make check-vt` |
@@ -46,8 +45,8 @@ The top's figures come from `make signoff` at commit 75b6a29 in the clean clone,
 | top slew at SS / register clock slew at TT | 320 ps / 60 ps | 0 pins over, worst 311.1 ps / 24.3 ps | 75b6a29, signoff electrical, clocks |
 | flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func +27.3 ps setup, +1.6 ps hold; shift +8.1 ps hold at SS, +1.6 ps at FF | 75b6a29, `make flat-timing` |
 | top mean clock arrival at SS, TT, FF | -- | 485, 370, 305 ps | 75b6a29, signoff clocks |
-| top static IR drop, VDD / VSS | 2.0% | 1.91% / 1.81% | 75b6a29, signoff ir |
-| IR drop of both levels together, VDD / VSS | 3% | not run since the slice's line-rate figures: those and the top's release 1.1 figures add to 2.39% / 2.59% (arithmetic on two builds, not a run); 2.41% / 2.49% at 75b6a29 with the slice at the top's workload | 75b6a29, `make ir-sum` |
+| top static IR drop, VDD / VSS | 2.0% | not yet run on the grid of 75b2c38, which draws the slice's line-rate power at every slice; a scratch analysis of that grid read 1.28% / 1.42% (an estimate, not sign-off; [record](runs/rps_top/14_line_rate_grid.rst)); 1.91% / 1.81% at 75b6a29 with each slice at 11.34 mW on the older grids | 75b6a29, signoff ir |
+| IR drop of both levels together, VDD / VSS | 3% | not yet run with the top at the grid of 75b2c38 | `make ir-sum` |
 | top power in its workload run (one arrival per cycle in all) | -- | 95.9 mW, 90.7 mW of it in the slices | 75b6a29, signoff power |
 | top DRC, LVS, routing | clean | clean (DRC in 194 of 966 windows) | 75b6a29, signoff drc, lvs, routing |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS | 75b6a29, `make signoff` in a clean clone |
@@ -77,7 +76,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the functional sign-off checks of both levels with coverage and mutants, the slice's flow through placement with its early sign-off and the project's floorplan, threshold-flavour and scan checks, the top's synthesis with its early sign-off, the four-state reset simulation, the bench at pull queue depths 16 and 40 (`make bench-depth`), the slice's elaboration in Yosys, Icarus Verilog and Verilator at depths 8 and 48, which must stop with the range's message, and at 16 and 40, which must pass (`make depth-range`), and each project check on a bad input that it must reject.
+It runs the functional sign-off checks of both levels with coverage and mutants, the slice's flow through placement with its early sign-off and the project's floorplan, threshold-flavour and scan checks, the top's synthesis with its early sign-off, the top's grid stage with the bump source points of the sign-off configuration checked against it (`make top-bumps-check`), the four-state reset simulation, the bench at pull queue depths 16 and 40 (`make bench-depth`), the slice's elaboration in Yosys, Icarus Verilog and Verilator at depths 8 and 48, which must stop with the range's message, and at 16 and 40, which must pass (`make depth-range`), and each project check on a bad input that it must reject.
 
 Other targets build the stages of each level: `make slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-views` and `top-place`, `top-cts`, `top-route`, `top-eco`, `top-final`. `make model` runs the Murphi models (rumur, outside CI).
 `build/` holds every result and can be a link to a cache folder; each stage is rebuilt when the content of its inputs changes.
@@ -103,8 +102,9 @@ The doc/integration.rst notes describe each file.
 ## Release 1.2, in progress
 
 Release 1.2 keeps the RTL, limits and targets of release 1.1 and makes the block a base for metal-only changes.
-Each change below has landed and was run on its own level or stage, but no `make signoff` from an empty build folder has yet been made with all of them, so none of the figures in the targets table comes from release 1.2 but the slice's line-rate power and IR drop, which come from the release build's full sign-off run of the slice after its ECO stage at 0e09b1b (SIGNOFF FAIL on the slew limit alone).
-`make signoff` was started at 7ebca27 from an empty build folder in a clean clone and resumed in the same folder after each of three fixes to the slice's ECO stage (eec059c, 0e09b1b, 7b12b38; [runs/rps_slice/07_release_build_eco.rst](runs/rps_slice/07_release_build_eco.rst)); at 7b12b38 it had not ended when these notes were written, and the top has not yet been laid out in it.
+Each change below has landed and was run on its own level or stage.
+`make signoff` at 75b2c38 from an empty build folder in a clean clone, the release build, signed off the slice with all of them (SIGNOFF PASS); its top had been laid out to its grid stage when these notes were written, and the top's sign-off, the IR sum and the project checks of that build have not run, so the top's rows in the targets table are still those of release 1.1.
+The slice's ECO stage was fixed three times in an earlier release build, started at 7ebca27 and resumed after each fix (eec059c, 0e09b1b, 7b12b38; [runs/rps_slice/07_release_build_eco.rst](runs/rps_slice/07_release_build_eco.rst)).
 
 | change | what was run | result |
 |---|---|---|
@@ -115,10 +115,11 @@ Each change below has landed and was run on its own level or stage, but no `make
 | layer values of the estimate fitted to extraction at both levels ([runs/rc_correlation.rst](runs/rc_correlation.rst)) | `make rc-correlation` on both levels of ae01165 | held-out resistance error from +11.2% / +16.2% to -1.2% / -0.6%; capacitance was already within 1% on average |
 | top GDS with each cell defined once; the read-back fails on a duplicate beyond its source's ([runs/rps_top/12_gds_merge.rst](runs/rps_top/12_gds_merge.rst)) | final stage and `make handoff`, `make handoff-bad` on the ae01165 layout | the release 1.1 layout is rejected; the new GDS holds no duplicate beyond the sources, and sign-off DRC and LVS pass on it |
 | pull queue depth outside 16 to 40 stops elaboration ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)) | `make depth-range` in CI, bench, coverage and mutants of both levels | fails at 8 and 48 in Yosys, Icarus and Verilator; mutants and coverage unchanged |
-| the slice's power and IR drop at one slice's line rate: a 1000-cycle window of the `one_slice` run in which slice 0 takes one arrival per cycle, all in bank 0; the slice's M5 straps of each rail every 5.4 um instead of 10.8 um; the top's load for each slice set to its power in the top's workload run ([runs/rps_slice/06_line_rate_ir.rst](runs/rps_slice/06_line_rate_ir.rst)) | `signoff run --only power,ir` on the slice built at b2b7510, as built and with its grid rebuilt at the new pitch; bench, coverage and mutants in CI at bfb5090 | 34.33 mW; 1.71% / 1.58% at 10.8 um a rail, 0.48% / 0.78% with the grid rebuilt (an estimate on a scratch database); bench, coverage and mutants unchanged (27 and 17 of the slice's mutants, 27 and 19 of the top's) |
+| the slice's power and IR drop at one slice's line rate: a 1000-cycle window of the `one_slice` run in which slice 0 takes one arrival per cycle, all in bank 0; the slice's M5 straps of each rail every 5.4 um instead of 10.8 um ([runs/rps_slice/06_line_rate_ir.rst](runs/rps_slice/06_line_rate_ir.rst)) | `signoff run --only power,ir` on the slice built at b2b7510, as built and with its grid rebuilt at the new pitch; bench, coverage and mutants in CI at bfb5090; the release build at 75b2c38 | 34.33 mW; 1.71% / 1.58% at 10.8 um a rail; 0.49% / 0.78% in the release build's slice sign-off; bench, coverage and mutants unchanged (27 and 17 of the slice's mutants, 27 and 19 of the top's) |
 | the slice's route stage repairs slew and capacitance on placement parasitics, since on global-route parasitics the router stopped with GRT-0183 at the new strap pitch | the route stage on the release build's tree database (0dfda72), then the release build's routed slice at 2b51f97 | global route with 0 overflow, setup +48.0 ps at SS, hold +12.0 ps at FF, 26 pins up to 6 ps over the slew limit for the ECO stage; the routed slice 0.48% / 0.78% at line rate |
 | the top's tree puts delay ahead of the forwarded clock's port, which shift mode times against the registers' mean clock arrival (7ebca27) | the top built to global route at b2b7510 with release 1.2's other changes (spares, route stage), then again from its tree stage with the change | without it the route stage's judge stopped at shift hold -5.1 ps at FF; with it every corner and mode passed the judge (shift hold +9.9 ps, func hold +6.6 ps at FF, func setup +17.8 ps at SS, at global route); after detailed routing (0 violations) the extracted wires read setup -1.6 ps at SS and hold -9.4 ps at FF, and the ECO's three rounds (19 hold buffers at FF; 141 cells for setup and 157 slew pins at SS; 45 hold buffers in shift mode at FF) each routed clean in their first attempt and read, each after its own round, hold +5.5 ps (func) and +5.1 ps (shift) at FF and setup +7.1 ps at SS with no slew miss; final stage and sign-off not run on that build ([runs/rps_top/13_spares_route_stage.rst](runs/rps_top/13_spares_route_stage.rst)) |
-| the slice's ECO stage: resized cells are legalized (DPL-0033 after routing at 7ebca27); nets with more than 24 loads whose extracted slew lies above the repair's aim are split behind buffers; changed nets take the placement estimate instead of no wire (EST-0027); the repair aims 25% under the slew limit, and a second round of repair and routing runs on a miss ([runs/rps_slice/07_release_build_eco.rst](runs/rps_slice/07_release_build_eco.rst)) | the release build's ECO stage and slice sign-off at eec059c and 0e09b1b; 7b12b38 up to legalization on the routed slice | eec059c: 16 pins of one 86-load net over the slew limit at FF (329 ps); 0e09b1b: those clean, 11 pins of an 18-load net over at SS (328 ps), every other sign-off check passed (setup +15.8 ps, hold +5.9 ps, IR 0.49% / 0.78%); 7b12b38: round 1 split 9 nets and routed clean (setup +25.0 ps, hold +0.4 ps at FF), and left 25 pins of three 16-entry pull queue data nets over the limit (up to 345 ps at SS, 1.6 times their placement estimate); its second round had not ended at this writing |
+| the slice's ECO stage: resized cells are legalized (DPL-0033 after routing at 7ebca27); nets with more than 24 loads whose extracted slew lies above the repair's aim are split behind buffers; changed nets take the placement estimate instead of no wire (EST-0027); the repair aims 25% under the slew limit, and a second round of repair and routing runs on a miss ([runs/rps_slice/07_release_build_eco.rst](runs/rps_slice/07_release_build_eco.rst)) | the release build's ECO stage and slice sign-off at eec059c and 0e09b1b; 7b12b38 up to legalization on the routed slice | eec059c: 16 pins of one 86-load net over the slew limit at FF (329 ps); 0e09b1b: those clean, 11 pins of an 18-load net over at SS (328 ps), every other sign-off check passed (setup +15.8 ps, hold +5.9 ps, IR 0.49% / 0.78%); 7b12b38: round 1 split 9 nets and routed clean (setup +25.0 ps, hold +0.4 ps at FF), and left 25 pins of three 16-entry pull queue data nets over the limit (up to 345 ps at SS, 1.6 times their placement estimate); at 75b2c38 the second round repaired them and routed clean, and the slice signed off (setup +25.9 ps, hold +5.8 ps, worst slew 295.3 ps) |
+| the top's IR drop with every slice at the slice's line-rate power (no override of sign-off's default), on a grid with a second set of M8 straps over the slices, four 480 nm M8 straps within 3.2 um of each slice's middle, and M9 every 2.7 um by turns so that each bump's pad feeds three straps of its rail; `make top-bumps-check` in CI compares the sign-off configuration's source points with bumps.tcl ([runs/rps_top/14_line_rate_grid.rst](runs/rps_top/14_line_rate_grid.rst)) | a scratch IR analysis of ten grids on the top's grid database; the top's global and detailed route with the chosen grid on early slice views; CI at 1d91df4 | 1.28% / 1.42% estimated against 3.94% / 3.76% for the release 1.2 grid (estimates, not sign-off); 0 overflow, 0 router violations; CI passed in 10 min 51 s |
 
 ## Release 1.1
 
