@@ -10,14 +10,14 @@ The block is `rps_top`, with eight hardened `rps_slice` partitions of 256 source
 Release 1.1 (75b6a29) signs off both levels.
 The commits after it carry the changes of release 1.2 (spare cells at both levels, a route stage that repairs hold and slew before detailed routing, an ECO route that no longer stops with DRT-1231, a merged GDS that defines each cell once, the pull queue depth guard in the RTL, the slice's power and IR drop at one slice's line rate with its M5 straps at half the old pitch, and the top's IR drop with every slice at that power on a denser top grid); see Release 1.2 below.
 In the release 1.2 build (`make signoff` at 75b2c38 from an empty build folder in a clean clone) the slice gives SIGNOFF PASS at its line rate: 0.49% VDD and 0.78% VSS against its 1.0% share, setup +25.9 ps, hold +5.8 ps.
-The top's sign-off, the IR sum of both levels and the project checks of that build had not run when these notes were written, so release 1.2 is not signed off; the top's grid was chosen on a scratch estimate of 1.28% / 1.42% against its 2.0% share ([runs/rps_top/14_line_rate_grid.rst](runs/rps_top/14_line_rate_grid.rst)).
+In that build the top routed with 0 router violations, but its ECO stage left, on its extracted wires, 54 pins over the 320 ps slew limit at SS in func mode and 61 in shift mode at FF, with hold at -3.3 ps in shift mode at FF (after routing: 168 pins over at SS, 150 at FF; the ECO's rounds that did not improve were dropped); the cause is not yet analysed, and the top is not expected to pass sign-off on this build. The top's sign-off, the IR sum of both levels and the project checks of that build had not run when these notes were written, so release 1.2 is not signed off; the top's grid was chosen on a scratch estimate of 1.28% / 1.42% against its 2.0% share ([runs/rps_top/14_line_rate_grid.rst](runs/rps_top/14_line_rate_grid.rst)).
 `make signoff` in a clean clone of 75b6a29 gives `rps_slice` SIGNOFF PASS and `rps_top` SIGNOFF PASS, and every project check passes: scan shift through every chain, four-state reset, flat timing in both modes at SS and FF, SLVT share, floorplan, outline and channels, IR sum, hand-off views, array map and the withdrawn shape; that slice was analysed at 8% of its line rate and the top with each slice at 11.34 mW.
 `signoff/pending` is empty.
 Hold at FF is thin (+5.8 ps in the slice, +5.1 ps at the top with the slices' views and +1.6 ps in flat timing at release 1.1), and the figures rest on the SRAM macros' typical-only timing views with a 10% derate, so timing and power figures are estimates.
 
 ## Targets and measured results
 
-The top's figures come from `make signoff` at commit 75b6a29 (release 1.1) in its clean clone. The slice's timing, power, IR drop, DRC, LVS and sign-off rows come from the release 1.2 build, `make signoff` at 75b2c38 from an empty build folder in a clean clone, whose top was still being laid out when these notes were written. Other rows name their own commit.
+The top's figures come from `make signoff` at commit 75b6a29 (release 1.1) in its clean clone. The slice's timing, power, IR drop, DRC, LVS and sign-off rows come from the release 1.2 build, `make signoff` at 75b2c38 from an empty build folder in a clean clone, whose top's sign-off had not run when these notes were written. Other rows name their own commit.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -103,7 +103,7 @@ The doc/integration.rst notes describe each file.
 
 Release 1.2 keeps the RTL, limits and targets of release 1.1 and makes the block a base for metal-only changes.
 Each change below has landed and was run on its own level or stage.
-`make signoff` at 75b2c38 from an empty build folder in a clean clone, the release build, signed off the slice with all of them (SIGNOFF PASS); its top had been laid out to its grid stage when these notes were written, and the top's sign-off, the IR sum and the project checks of that build have not run, so the top's rows in the targets table are still those of release 1.1.
+`make signoff` at 75b2c38 from an empty build folder in a clean clone, the release build, signed off the slice with all of them (SIGNOFF PASS); its top was routed with 0 violations and left by its ECO stage with 54 to 61 pins over the slew limit and hold -3.3 ps in shift mode at FF, and the top's sign-off, the IR sum and the project checks of that build had not run when these notes were written, so the top's rows in the targets table are still those of release 1.1.
 The slice's ECO stage was fixed three times in an earlier release build, started at 7ebca27 and resumed after each fix (eec059c, 0e09b1b, 7b12b38; [runs/rps_slice/07_release_build_eco.rst](runs/rps_slice/07_release_build_eco.rst)).
 
 | change | what was run | result |
