@@ -60,6 +60,7 @@ slice   0e09b1b    40       sign-off, slew SS      +15.8     0          +5.9    
 top     75b2c38    --       global route, grid     +54.6     0          --        0         --     --          --         ``rps_top/14_line_rate_grid.rst``
 top     75b2c38    --       detailed route, grid   --        --         --        0         0      --          --         ``rps_top/14_line_rate_grid.rst``
 slice   75b2c38    40       sign-off, release      +25.9     0          +5.8      0         0      --          18,861     ``rps_slice/07_release_build_eco.rst``
+top     75b2c38    --       sign-off, release      +27.3     0          -3.3      0         0      --          13,072       ``rps_top/14_line_rate_grid.rst``
 ======  =========  =======  =====================  ========  =========  ========  ========  =====  ==========  =========  =====================================
 
 Area is the synthesized cell and macro area, or after the clock tree the design area that OpenROAD reports; cells are the synthesized instances, macros included.

@@ -70,3 +70,25 @@ Routing
 The new M8 straps add via stacks to the slices' M5 straps, whose M6 and M7 pads take tracks from the top's signals over the slices.
 A global route of the top with the grid of 75b2c38 (6 threads, early slice views, tree stage without hold repair, which ran out of buffers on those views) had no overflow, with M6 at 14.8% and M7 at 9.2% of their resources.
 The top's route stage (detailed routing, fill) on that global route ended with 0 violations after 18 min on 6 threads, so the added via stacks leave the top routable; the hold buffers that the tree stage would have added are not in it.
+
+Sign-off in the release build
+-----------------------------
+
+``make signoff`` at 75b2c38 from an empty build folder in a clean clone laid the top out with this grid on the slice's final views (global route 0 overflow, M6 15.8% and M7 9.9% used; detailed route 0 violations) and ran its sign-off (``signoff run signoff/rps_top.toml --record``, 8 threads, 18 min).
+Its ``ir`` check, with every slice at the 34.33 mW of the slice's own run (sign-off's note: "each rps_slice counts with the 34.33 mW of its own run"), read:
+
+.. code-block:: text
+
+   1.28 % (at most 2), 8.96 mV at u_slice_6 (276.576, 63.45)
+   1.4304 % (at most 2), 10 mV at u_slice_6 (273.876, 63.449)
+
+The scratch estimate of the same grid read 1.28% / 1.42%, so on this design it matched sign-off within 0.01%.
+``make ir-sum`` on the two sign-off reports of that build gave 1.280 + 0.492 = 1.772% on VDD and 1.430 + 0.775 = 2.206% on VSS, against 3%.
+The top's power was 280.1 mW, 274.6 mW of it in the slices.
+
+The run was SIGNOFF FAIL on two other checks, which the grid is not shown to cause:
+
+- ``electrical``: 56 to 61 pins over the 320 ps slew limit at each corner, worst ``_19600_/A1`` at 443 ps, all loads of ``net10369``, a net of 108 loads driven by the repair buffer ``load_slew10369`` (BUFx24) over 38 x 4 um of the channel between the slice rows. The ECO stage's SS round read 58 such pins after its first round and 54 after its second, which it dropped for a worse slack; the top's ECO repairs slew by ``repair_design`` only, without the net splitting of the slice's ECO stage.
+- ``slack``: hold -3.3 ps in shift mode, on ``u_register_file.pacer_rate[7]`` to ``u_core_config.cfg_readmit_interval[4]/SI``, one of 9,703 endpoints.
+
+Routing, DRC (194 of 966 windows), LVS, power, IR and every other check passed.

@@ -10,14 +10,15 @@ The block is `rps_top`, with eight hardened `rps_slice` partitions of 256 source
 Release 1.1 (75b6a29) signs off both levels.
 The commits after it carry the changes of release 1.2 (spare cells at both levels, a route stage that repairs hold and slew before detailed routing, an ECO route that no longer stops with DRT-1231, a merged GDS that defines each cell once, the pull queue depth guard in the RTL, the slice's power and IR drop at one slice's line rate with its M5 straps at half the old pitch, and the top's IR drop with every slice at that power on a denser top grid); see Release 1.2 below.
 In the release 1.2 build (`make signoff` at 75b2c38 from an empty build folder in a clean clone) the slice gives SIGNOFF PASS at its line rate: 0.49% VDD and 0.78% VSS against its 1.0% share, setup +25.9 ps, hold +5.8 ps.
-In that build the top routed with 0 router violations, but its ECO stage left, on its extracted wires, 54 pins over the 320 ps slew limit at SS in func mode and 61 in shift mode at FF, with hold at -3.3 ps in shift mode at FF (after routing: 168 pins over at SS, 150 at FF; the ECO's rounds that did not improve were dropped); the cause is not yet analysed, and the top is not expected to pass sign-off on this build. The top's sign-off, the IR sum of both levels and the project checks of that build had not run when these notes were written, so release 1.2 is not signed off; the top's grid was chosen on a scratch estimate of 1.28% / 1.42% against its 2.0% share ([runs/rps_top/14_line_rate_grid.rst](runs/rps_top/14_line_rate_grid.rst)).
+In that build the top's static IR drop with every slice at the slice's line-rate power is 1.28% VDD and 1.43% VSS against its 2.0% share, and both levels sum to 1.77% and 2.21% against 3% (`make ir-sum`).
+The top's sign-off of that build is SIGNOFF FAIL on two checks, so release 1.2 is not signed off: `electrical`, 56 to 61 pins over the 320 ps slew limit at each corner, all loads of one 108-load net (`net10369`, driven by the repair buffer `load_slew10369`, a BUFx24, over 38 x 4 um of the channel between the slice rows; worst 443 ps), which the top's ECO, unlike the slice's, does not split; and `slack`, hold -3.3 ps in shift mode on one scan path (`u_register_file.pacer_rate[7]` to `u_core_config.cfg_readmit_interval[4]/SI`). The routing, DRC, LVS, power, IR and every other check passed. The project checks of that build had not all run when these notes were written.
 `make signoff` in a clean clone of 75b6a29 gives `rps_slice` SIGNOFF PASS and `rps_top` SIGNOFF PASS, and every project check passes: scan shift through every chain, four-state reset, flat timing in both modes at SS and FF, SLVT share, floorplan, outline and channels, IR sum, hand-off views, array map and the withdrawn shape; that slice was analysed at 8% of its line rate and the top with each slice at 11.34 mW.
 `signoff/pending` is empty.
 Hold at FF is thin (+5.8 ps in the slice, +5.1 ps at the top with the slices' views and +1.6 ps in flat timing at release 1.1), and the figures rest on the SRAM macros' typical-only timing views with a 10% derate, so timing and power figures are estimates.
 
 ## Targets and measured results
 
-The top's figures come from `make signoff` at commit 75b6a29 (release 1.1) in its clean clone. The slice's timing, power, IR drop, DRC, LVS and sign-off rows come from the release 1.2 build, `make signoff` at 75b2c38 from an empty build folder in a clean clone, whose top's sign-off had not run when these notes were written. Other rows name their own commit.
+The top's figures come from `make signoff` at commit 75b6a29 (release 1.1) in its clean clone. The slice's timing, power, IR drop, DRC, LVS and sign-off rows, the top's IR drop and the IR sum come from the release 1.2 build, `make signoff` at 75b2c38 from an empty build folder in a clean clone, whose top gave SIGNOFF FAIL. Other rows name their own commit.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -45,8 +46,8 @@ The top's figures come from `make signoff` at commit 75b6a29 (release 1.1) in it
 | top slew at SS / register clock slew at TT | 320 ps / 60 ps | 0 pins over, worst 311.1 ps / 24.3 ps | 75b6a29, signoff electrical, clocks |
 | flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func +27.3 ps setup, +1.6 ps hold; shift +8.1 ps hold at SS, +1.6 ps at FF | 75b6a29, `make flat-timing` |
 | top mean clock arrival at SS, TT, FF | -- | 485, 370, 305 ps | 75b6a29, signoff clocks |
-| top static IR drop, VDD / VSS | 2.0% | not yet run on the grid of 75b2c38, which draws the slice's line-rate power at every slice; a scratch analysis of that grid read 1.28% / 1.42% (an estimate, not sign-off; [record](runs/rps_top/14_line_rate_grid.rst)); 1.91% / 1.81% at 75b6a29 with each slice at 11.34 mW on the older grids | 75b6a29, signoff ir |
-| IR drop of both levels together, VDD / VSS | 3% | not yet run with the top at the grid of 75b2c38 | `make ir-sum` |
+| top static IR drop, VDD / VSS, every slice at its line-rate power | 2.0% | 1.28% / 1.43% (8.96 / 10.0 mV, at `u_slice_6`); the scratch estimate that chose the grid read 1.28% / 1.42% ([record](runs/rps_top/14_line_rate_grid.rst)) | 75b2c38, `signoff run signoff/rps_top.toml --record` in the release build (SIGNOFF FAIL on slack and electrical, see above) |
+| IR drop of both levels together, VDD / VSS | 3% | 1.77% / 2.21% (top 1.28% + slice 0.49%, top 1.43% + slice 0.78%), both drops with the slice at its line-rate power | 75b2c38, `make ir-sum` on the release build's two sign-off reports |
 | top power in its workload run (one arrival per cycle in all) | -- | 95.9 mW, 90.7 mW of it in the slices | 75b6a29, signoff power |
 | top DRC, LVS, routing | clean | clean (DRC in 194 of 966 windows) | 75b6a29, signoff drc, lvs, routing |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS | 75b6a29, `make signoff` in a clean clone |
@@ -103,7 +104,7 @@ The doc/integration.rst notes describe each file.
 
 Release 1.2 keeps the RTL, limits and targets of release 1.1 and makes the block a base for metal-only changes.
 Each change below has landed and was run on its own level or stage.
-`make signoff` at 75b2c38 from an empty build folder in a clean clone, the release build, signed off the slice with all of them (SIGNOFF PASS); its top was routed with 0 violations and left by its ECO stage with 54 to 61 pins over the slew limit and hold -3.3 ps in shift mode at FF, and the top's sign-off, the IR sum and the project checks of that build had not run when these notes were written, so the top's rows in the targets table are still those of release 1.1.
+`make signoff` at 75b2c38 from an empty build folder in a clean clone, the release build, signed off the slice with all of them (SIGNOFF PASS); its top was routed with 0 violations and gave SIGNOFF FAIL on slew (one 108-load net) and on shift hold (-3.3 ps), with its IR drop within its share; the top's rows in the targets table but its IR drop and the IR sum are still those of release 1.1.
 The slice's ECO stage was fixed three times in an earlier release build, started at 7ebca27 and resumed after each fix (eec059c, 0e09b1b, 7b12b38; [runs/rps_slice/07_release_build_eco.rst](runs/rps_slice/07_release_build_eco.rst)).
 
 | change | what was run | result |
@@ -119,7 +120,7 @@ The slice's ECO stage was fixed three times in an earlier release build, started
 | the slice's route stage repairs slew and capacitance on placement parasitics, since on global-route parasitics the router stopped with GRT-0183 at the new strap pitch | the route stage on the release build's tree database (0dfda72), then the release build's routed slice at 2b51f97 | global route with 0 overflow, setup +48.0 ps at SS, hold +12.0 ps at FF, 26 pins up to 6 ps over the slew limit for the ECO stage; the routed slice 0.48% / 0.78% at line rate |
 | the top's tree puts delay ahead of the forwarded clock's port, which shift mode times against the registers' mean clock arrival (7ebca27) | the top built to global route at b2b7510 with release 1.2's other changes (spares, route stage), then again from its tree stage with the change | without it the route stage's judge stopped at shift hold -5.1 ps at FF; with it every corner and mode passed the judge (shift hold +9.9 ps, func hold +6.6 ps at FF, func setup +17.8 ps at SS, at global route); after detailed routing (0 violations) the extracted wires read setup -1.6 ps at SS and hold -9.4 ps at FF, and the ECO's three rounds (19 hold buffers at FF; 141 cells for setup and 157 slew pins at SS; 45 hold buffers in shift mode at FF) each routed clean in their first attempt and read, each after its own round, hold +5.5 ps (func) and +5.1 ps (shift) at FF and setup +7.1 ps at SS with no slew miss; final stage and sign-off not run on that build ([runs/rps_top/13_spares_route_stage.rst](runs/rps_top/13_spares_route_stage.rst)) |
 | the slice's ECO stage: resized cells are legalized (DPL-0033 after routing at 7ebca27); nets with more than 24 loads whose extracted slew lies above the repair's aim are split behind buffers; changed nets take the placement estimate instead of no wire (EST-0027); the repair aims 25% under the slew limit, and a second round of repair and routing runs on a miss ([runs/rps_slice/07_release_build_eco.rst](runs/rps_slice/07_release_build_eco.rst)) | the release build's ECO stage and slice sign-off at eec059c and 0e09b1b; 7b12b38 up to legalization on the routed slice | eec059c: 16 pins of one 86-load net over the slew limit at FF (329 ps); 0e09b1b: those clean, 11 pins of an 18-load net over at SS (328 ps), every other sign-off check passed (setup +15.8 ps, hold +5.9 ps, IR 0.49% / 0.78%); 7b12b38: round 1 split 9 nets and routed clean (setup +25.0 ps, hold +0.4 ps at FF), and left 25 pins of three 16-entry pull queue data nets over the limit (up to 345 ps at SS, 1.6 times their placement estimate); at 75b2c38 the second round repaired them and routed clean, and the slice signed off (setup +25.9 ps, hold +5.8 ps, worst slew 295.3 ps) |
-| the top's IR drop with every slice at the slice's line-rate power (no override of sign-off's default), on a grid with a second set of M8 straps over the slices, four 480 nm M8 straps within 3.2 um of each slice's middle, and M9 every 2.7 um by turns so that each bump's pad feeds three straps of its rail; `make top-bumps-check` in CI compares the sign-off configuration's source points with bumps.tcl ([runs/rps_top/14_line_rate_grid.rst](runs/rps_top/14_line_rate_grid.rst)) | a scratch IR analysis of ten grids on the top's grid database; the top's global and detailed route with the chosen grid on early slice views; CI at 1d91df4 | 1.28% / 1.42% estimated against 3.94% / 3.76% for the release 1.2 grid (estimates, not sign-off); 0 overflow, 0 router violations; CI passed in 10 min 51 s |
+| the top's IR drop with every slice at the slice's line-rate power (no override of sign-off's default), on a grid with a second set of M8 straps over the slices, four 480 nm M8 straps within 3.2 um of each slice's middle, and M9 every 2.7 um by turns so that each bump's pad feeds three straps of its rail; `make top-bumps-check` in CI compares the sign-off configuration's source points with bumps.tcl ([runs/rps_top/14_line_rate_grid.rst](runs/rps_top/14_line_rate_grid.rst)) | a scratch IR analysis of ten grids on the top's grid database; the top's global and detailed route with the chosen grid on early slice views; CI at 1d91df4; the release build at 75b2c38 | 1.28% / 1.42% estimated against 3.94% / 3.76% for the release 1.2 grid; 0 overflow, 0 router violations; CI passed in 10 min 51 s; the release build's sign-off read 1.28% / 1.43% and the IR sum 1.77% / 2.21% |
 
 ## Release 1.1
 
