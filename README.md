@@ -11,7 +11,7 @@ Release 1.1 (75b6a29) signs off both levels.
 The commits after it carry the changes of release 1.2 (spare cells at both levels, a route stage that repairs hold and slew before detailed routing, an ECO route that no longer stops with DRT-1231, a merged GDS that defines each cell once, the pull queue depth guard in the RTL, the slice's power and IR drop at one slice's line rate with its M5 straps at half the old pitch, and the top's IR drop with every slice at that power on a denser top grid); see Release 1.2 below.
 In the release 1.2 build (`make signoff` at 75b2c38 from an empty build folder in a clean clone) the slice gives SIGNOFF PASS at its line rate: 0.49% VDD and 0.78% VSS against its 1.0% share, setup +25.9 ps, hold +5.8 ps.
 In that build the top's static IR drop with every slice at the slice's line-rate power is 1.28% VDD and 1.43% VSS against its 2.0% share, and both levels sum to 1.77% and 2.21% against 3% (`make ir-sum`).
-The top's sign-off of that build is SIGNOFF FAIL on two checks, so release 1.2 is not signed off: `electrical`, 56 to 61 pins over the 320 ps slew limit at each corner, all loads of one 108-load net (`net10369`, driven by the repair buffer `load_slew10369`, a BUFx24, over 38 x 4 um of the channel between the slice rows; worst 443 ps), which the top's ECO, unlike the slice's, does not split; and `slack`, hold -3.3 ps in shift mode on one scan path (`u_register_file.pacer_rate[7]` to `u_core_config.cfg_readmit_interval[4]/SI`). The routing, DRC, LVS, power, IR and every other check passed. The project checks of that build had not all run when these notes were written.
+The top's sign-off of that build is SIGNOFF FAIL on two checks, so release 1.2 is not signed off: `electrical`, 56 to 61 pins over the 320 ps slew limit at each corner, all loads of one 108-load net (`net10369`, driven by the repair buffer `load_slew10369`, a BUFx24, over 38 x 4 um of the channel between the slice rows; worst 443 ps), which the top's ECO, unlike the slice's, does not split; and `slack`, hold -3.3 ps in shift mode on one scan path (`u_register_file.pacer_rate[7]` to `u_core_config.cfg_readmit_interval[4]/SI`). The routing, DRC, LVS, power, IR and every other check passed. Of the project checks of that build, scan shift at both levels and the four-state reset passed, and flat timing failed on the same hold path (-3.3 ps at FF in both modes, the one endpoint `u_core_config.cfg_readmit_interval[4]`; setup +26.0 ps at SS, hold +4.3 ps at SS); the others had not run when these notes were written.
 `make signoff` in a clean clone of 75b6a29 gives `rps_slice` SIGNOFF PASS and `rps_top` SIGNOFF PASS, and every project check passes: scan shift through every chain, four-state reset, flat timing in both modes at SS and FF, SLVT share, floorplan, outline and channels, IR sum, hand-off views, array map and the withdrawn shape; that slice was analysed at 8% of its line rate and the top with each slice at 11.34 mW.
 `signoff/pending` is empty.
 Hold at FF is thin (+5.8 ps in the slice, +5.1 ps at the top with the slices' views and +1.6 ps in flat timing at release 1.1), and the figures rest on the SRAM macros' typical-only timing views with a 10% derate, so timing and power figures are estimates.
