@@ -44,6 +44,7 @@ derate_slice_outputs_for_hold
 # extraction against the limit of 320, after the route stage's repair had read it under 256), and only
 # the extracted wires show them
 set hold_margin 5
+set slew_limit 320
 proc design_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
@@ -64,6 +65,104 @@ proc report_round {file} {
     report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1
     report_check_types -max_slew -max_capacitance -violators
     sta::redirect_file_end
+}
+
+# the loads of a net with more than $split_loads loads whose extracted slew at a load lies above the aim, in
+# groups of at most $split_loads by halving the group along its longer side, each group behind a buffer at
+# its middle. The resizer cannot mend these nets on the routed top: the 108 loads of the diagnostics
+# select behind a BUFx24 repair buffer in the channel between the slice rows read up to 443 ps once
+# extracted, and the resizer, which can size the driver no further, left them. The aim lies 15% under the
+# limit, since only the changed nets are routed again
+set split_loads 24
+set split_margin 15
+proc split_groups {loads} {
+    if {[llength $loads] <= $::split_loads} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]]
+}
+proc split_slow_nets {round} {
+    set aim [expr {$::slew_limit * (100 - $::split_margin) / 100.0}]
+    set count 0
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $::split_loads + 1} {
+            continue
+        }
+        # a tie cell's net holds a constant, whose slew times nothing
+        set tied 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        set sta_net [get_nets -quiet [$net getName]]
+        if {[llength $sta_net] != 1} {
+            error "eco: net [$net getName] is not found by the timer"
+        }
+        set loads {}
+        set worst 0
+        foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
+            set iterm [sta::sta_to_db_pin $pin]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            lappend loads [list $pin $x $y]
+        }
+        if {$tied || [llength $loads] <= $::split_loads || $worst <= $aim} {
+            continue
+        }
+        set groups [split_groups $loads]
+        foreach group $groups {
+            set xs [lmap load $group {lindex $load 1}]
+            set ys [lmap load $group {lindex $load 2}]
+            set x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+            set y [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $sta_net \
+                -load_pins [lmap load $group {lindex $load 0}] -location [list $x $y] \
+                -buffer_name eco_split_${round}_$count -net_name eco_split_net_${round}_$count
+            incr count
+        }
+        puts [format "eco: %d loads of %s, up to %.1f ps, split in %d groups" [llength $loads] [$net getName] \
+            $worst [llength $groups]]
+    }
+    return $count
+}
+
+# a buffer ahead of each endpoint that the resizer's hold repair left under the margin. On the routed top the
+# resizer judged the scan path pacer_rate[7] to cfg_readmit_interval[4]/SI on the incremental global route,
+# whose slower slew at SI gave it 2.3 ps less hold time than the extracted wire, and stopped at +2.5 ps
+# where the extraction read -3.3 ps; a BUFx2 ahead of the pin read +20.8 ps. An endpoint within 50 ps of
+# its setup limit at the loaded corner is left and reported
+proc pad_hold {round} {
+    set count 0
+    foreach path [find_timing_paths -path_delay min -slack_max $::hold_margin -group_path_count 200 \
+        -endpoint_path_count 1 -sort_by_slack] {
+        set pin [get_property $path endpoint]
+        set hold [get_property $path slack]
+        set setup [get_property [find_timing_paths -path_delay max -to $pin] slack]
+        if {$setup < 50} {
+            puts [format "eco: hold %.1f ps at %s left, since its setup slack is %.1f ps" $hold [get_full_name $pin] $setup]
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        if {!$found} {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_hold_${round}_$count -net_name eco_hold_net_${round}_$count
+        puts [format "eco: hold %.1f ps at %s gets a buffer ahead of it" $hold [get_full_name $pin]]
+        incr count
+    }
+    return $count
 }
 
 # the cells that drive clock nets: the tree's buffers, delay cells and clock gates
@@ -143,12 +242,15 @@ proc repair_round {round} {
         dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
 
-    # slew and capacitance on the extracted wires, where they miss, then setup, then hold
+    # slow nets of many loads split on the extracted wires, slew and capacitance where they miss, then setup,
+    # then hold, and a buffer ahead of each endpoint that the hold repair left
+    puts "eco: round $round, [split_slow_nets $round] buffers split slow nets"
     if {[design_misses]} {
         repair_design -slew_margin 20 -cap_margin 10
     }
     repair_timing -setup -setup_margin 0 -max_utilization 85 -verbose
     repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -max_utilization 85 -verbose
+    puts "eco: round $round, [pad_hold $round] buffers ahead of hold endpoints"
 
     # the cells that the repair left alone are locked while the new and resized ones are legalized, since
     # a moved register takes its clock wire with it, and a moved clock cell its branch. Where that finds no
