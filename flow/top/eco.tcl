@@ -136,30 +136,45 @@ proc split_slow_nets {round} {
     return $count
 }
 
-# a buffer ahead of each endpoint that the resizer's hold repair left under the margin. On the routed top the
-# resizer judged the scan path pacer_rate[7] to cfg_readmit_interval[4]/SI on the incremental global route,
-# whose slower slew at SI gave it 2.3 ps less hold time than the extracted wire, and stopped at +2.5 ps
-# where the extraction read -3.3 ps; a BUFx2 ahead of the pin read +20.8 ps. An endpoint within 50 ps of
-# its setup limit at the loaded corner is left and reported
-proc pad_hold {round} {
-    set count 0
+# the endpoints under the hold margin on the extracted wires, each with the net at its pin
+proc hold_endpoints {} {
+    set endpoints {}
     foreach path [find_timing_paths -path_delay min -slack_max $::hold_margin -group_path_count 200 \
         -endpoint_path_count 1 -sort_by_slack] {
         set pin [get_property $path endpoint]
-        set hold [get_property $path slack]
+        lappend endpoints [list $pin [[sta::sta_to_db_pin $pin] getNet] [get_property $path slack]]
+    }
+    return $endpoints
+}
+
+# a buffer ahead of each endpoint that was under the hold margin on the extracted wires and whose pin the
+# resizer's hold repair left on the same net. The resizer judges the nets it tries on the incremental global
+# route: on the routed top it read the scan path pacer_rate[7] to cfg_readmit_interval[4]/SI, whose slower
+# slew at SI there gave 2.3 ps less hold time, as met, and left it at -3.3 ps extracted in every round; a
+# BUFx2 ahead of the pin read +20.8 ps. An endpoint within 50 ps of its setup limit at the loaded corner is
+# left and reported
+proc pad_hold {round endpoints} {
+    set count 0
+    foreach endpoint $endpoints {
+        lassign $endpoint pin net hold
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[$iterm getNet] ne $net} {
+            continue
+        }
         set setup [get_property [find_timing_paths -path_delay max -to $pin] slack]
         if {$setup < 50} {
             puts [format "eco: hold %.1f ps at %s left, since its setup slack is %.1f ps" $hold [get_full_name $pin] $setup]
             continue
         }
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lassign [$iterm getAvgXY] found x y
         if {!$found} {
-            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+            lassign [[$iterm getInst] getLocation] x y
         }
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name eco_hold_${round}_$count -net_name eco_hold_net_${round}_$count
-        puts [format "eco: hold %.1f ps at %s gets a buffer ahead of it" $hold [get_full_name $pin]]
+        puts [format "eco: hold %.1f ps at %s, which the resizer left, gets a buffer ahead of it" $hold \
+            [get_full_name $pin]]
         incr count
     }
     return $count
@@ -244,13 +259,14 @@ proc repair_round {round} {
 
     # slow nets of many loads split on the extracted wires, slew and capacitance where they miss, then setup,
     # then hold, and a buffer ahead of each endpoint that the hold repair left
+    set hold_endpoints [hold_endpoints]
     puts "eco: round $round, [split_slow_nets $round] buffers split slow nets"
     if {[design_misses]} {
         repair_design -slew_margin 20 -cap_margin 10
     }
     repair_timing -setup -setup_margin 0 -max_utilization 85 -verbose
     repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -max_utilization 85 -verbose
-    puts "eco: round $round, [pad_hold $round] buffers ahead of hold endpoints"
+    puts "eco: round $round, [pad_hold $round $hold_endpoints] buffers ahead of hold endpoints"
 
     # the cells that the repair left alone are locked while the new and resized ones are legalized, since
     # a moved register takes its clock wire with it, and a moved clock cell its branch. Where that finds no
