@@ -142,7 +142,13 @@ proc hold_endpoints {} {
     foreach path [find_timing_paths -path_delay min -slack_max $::hold_margin -group_path_count 200 \
         -endpoint_path_count 1 -sort_by_slack] {
         set pin [get_property $path endpoint]
-        lappend endpoints [list $pin [[sta::sta_to_db_pin $pin] getNet] [get_property $path slack]]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+            puts [format "eco: hold %.1f ps at the port %s is left to the resizer" [get_property $path slack] \
+                [get_full_name $pin]]
+            continue
+        }
+        lappend endpoints [list $pin [$iterm getNet] [get_property $path slack]]
     }
     return $endpoints
 }
@@ -161,7 +167,9 @@ proc pad_hold {round endpoints} {
         if {[$iterm getNet] ne $net} {
             continue
         }
-        set setup [get_property [find_timing_paths -path_delay max -to $pin] slack]
+        # an endpoint without a setup check has no setup to lose
+        set setup_paths [find_timing_paths -path_delay max -to $pin]
+        set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e6}]
         if {$setup < 50} {
             puts [format "eco: hold %.1f ps at %s left, since its setup slack is %.1f ps" $hold [get_full_name $pin] $setup]
             continue
