@@ -362,11 +362,23 @@ proc score {} {
         [sta::time_sta_ui [sta::worst_slack_cmd min]] - $::hold_margin)}]
 }
 
+# worst setup and hold slack against zero
+proc slacks {} {
+    return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
 # a round stands when it leaves fewer slew and capacitance misses without losing met timing, or as many
-# with no lower score
-proc round_stands {score misses best_score best_misses} {
+# with no lower score. Met timing is setup and hold at zero or more, not the hold margin: the rebuilt top's
+# first SS round took its slew misses from 31 to 2 and its setup from +37.0 to +45.9 ps, and left hold at
+# +4.0 ps, which the margin's score had read as a loss, so the round was dropped with every miss
+proc round_stands {slacks score misses best_slacks best_score best_misses} {
     if {$misses < $best_misses} {
-        return [expr {$score >= min($best_score, 0)}]
+        foreach slack $slacks best $best_slacks {
+            if {$slack < min($best, 0)} {
+                return 0
+            }
+        }
+        return 1
     }
     return [expr {$misses == $best_misses && $score >= $best_score}]
 }
@@ -381,6 +393,7 @@ if {![count_misses]} {
     file mtime $::env(STAGE_OUTPUT) [clock seconds]
 } else {
     set best_score [score]
+    set best_slacks [slacks]
     set best_misses [design_misses]
     set best $::env(STAGE_INPUT)
     for {set round 1} {$round <= $max_rounds} {incr round} {
@@ -392,13 +405,15 @@ if {![count_misses]} {
         report_round $reports/5_eco_${tag}_${round}_after.rpt
         set misses [count_misses]
         set round_score [score]
+        set round_slacks [slacks]
         set round_misses [design_misses]
-        if {![round_stands $round_score $round_misses $best_score $best_misses]} {
+        if {![round_stands $round_slacks $round_score $round_misses $best_slacks $best_score $best_misses]} {
             puts [format "eco: round %d left %.1f ps and %d slew or capacitance misses against %.1f ps and %d before it, and is dropped" \
                 $round $round_score $round_misses $best_score $best_misses]
             break
         }
         set best_score $round_score
+        set best_slacks $round_slacks
         set best_misses $round_misses
         set best ${stem}_round$round.odb
         if {!$misses} {
