@@ -27,10 +27,31 @@ switch $::env(LEVEL)/$::env(SPARE_MAP_FAULT) {
         }
     }
     rps_top/region {
-        foreach inst [spares] {
-            if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "merge"} {
-                odb::dbInst_destroy $inst
+        # every spare that stands in the merge fence, found by place, since the spares join no fence's group
+        set boxes {}
+        foreach group [$block getGroups] {
+            if {[$group getName] eq "merge" && [$group getRegion] ne "NULL"} {
+                set boxes [[$group getRegion] getBoundaries]
             }
+        }
+        if {![llength $boxes]} {
+            error "the database has no merge fence"
+        }
+        set removed 0
+        foreach inst [spares] {
+            set bbox [$inst getBBox]
+            set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+            set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+            foreach box $boxes {
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    odb::dbInst_destroy $inst
+                    incr removed
+                    break
+                }
+            }
+        }
+        if {!$removed} {
+            error "no spare stands in the merge fence"
         }
     }
     rps_slice/untied -
