@@ -60,7 +60,10 @@ slice   0e09b1b    40       sign-off, slew SS      +15.8     0          +5.9    
 top     75b2c38    --       global route, grid     +54.6     0          --        0         --     --          --         ``rps_top/14_line_rate_grid.rst``
 top     75b2c38    --       detailed route, grid   --        --         --        0         0      --          --         ``rps_top/14_line_rate_grid.rst``
 slice   75b2c38    40       sign-off, release      +25.9     0          +5.8      0         0      --          18,861     ``rps_slice/07_release_build_eco.rst``
-top     75b2c38    --       sign-off, release      +27.3     0          -3.3      0         0      --          13,072       ``rps_top/14_line_rate_grid.rst``
+top     75b2c38    --       sign-off, release      +27.3     0          -3.3      0         0      --          13,072     ``rps_top/14_line_rate_grid.rst``
+top     c0e39d8    --       ECO, split and pad     +45.4     0          +5.2      0         0      --          --         ``rps_top/15_eco_split_and_hold.rst``
+slice   c0e39d8    40       sign-off, release      +25.9     0          +5.8      0         0      --          18,861     ``rps_top/15_eco_split_and_hold.rst``
+top     c0e39d8    --       sign-off, release      +39.8     0          +5.5      0         0      --          13,072     ``rps_top/15_eco_split_and_hold.rst``
 ======  =========  =======  =====================  ========  =========  ========  ========  =====  ==========  =========  =====================================
 
 Area is the synthesized cell and macro area, or after the clock tree the design area that OpenROAD reports; cells are the synthesized instances, macros included.
@@ -71,5 +74,6 @@ The slice's clean-clone row is a rebuild of the unchanged slice from an empty bu
 The rows of 6493991 are the release 1.1 design (built from an empty folder at ae01165) taken from its tree stage through the reworked route stage and ECO; its global-route row gives setup at SS and hold at FF, each in a session of its own.
 The rows of b8e9760 carry the spare cells, with the route and ECO stages of release 1.1.
 The slice's rows from 7ebca27 on are one build folder of the release build, resumed from its content stamps after each fix of the ECO script; their sign-off rows failed only the slew limit (``electrical``); the top's TNS after detailed routing was not read.
+The rows of c0e39d8 are the release build of 75b2c38 resumed in its folder from its content stamps: the top's ECO stage again on its routed database (its first session at 0d90ba7), its final stage and both sign-off runs; the slice's layout is that of 75b2c38, and its sign-off run gave the same figures.
 
 Each level's ``report_excerpts.txt`` holds the worst setup path at SS and hold path at FF in each mode, the static IR drop and the final global-routing congestion of its last full sign-off run, as ``scripts/report_excerpts.py`` writes them from that run's reports.

@@ -25,16 +25,16 @@ rps_top,bench_line_rate_from_ns,4258
 rps_top,bench_line_rate_pulls_per_kcycle,1000
 rps_top,bench_line_rate_to_ns,5508
 rps_top,bench_pulls_per_kcycle,1000
-rps_top,cell_area_um2,3139.67
+rps_top,cell_area_um2,3148.89
 rps_top,core_area_um2,91739.3
 rps_top,die_area_um2,93157
 rps_top,excepted_endpoints,1446
 rps_top,exceptions,8
-rps_top,hold_slack_ns,-0.003261
+rps_top,hold_slack_ns,0.005492
 rps_top,max_delays_ns,13.75
 rps_top,period_ns,1.25
-rps_top,power_mw,280.096
-rps_top,setup_slack_ns,0.027331
+rps_top,power_mw,280.099
+rps_top,setup_slack_ns,0.039775
 rps_top,synth_cells,13072
 rps_top,timed_endpoints,19629
-rps_top,wire_length_um,551786
+rps_top,wire_length_um,552215

@@ -8,27 +8,31 @@ The block is `rps_top`, with eight hardened `rps_slice` partitions of 256 source
 ![rps_top after routing](runs/rps_top/routed.png)
 
 Release 1.1 (75b6a29) signs off both levels.
-The commits after it carry the changes of release 1.2 (spare cells at both levels, a route stage that repairs hold and slew before detailed routing, an ECO route that no longer stops with DRT-1231, a merged GDS that defines each cell once, the pull queue depth guard in the RTL, the slice's power and IR drop at one slice's line rate with its M5 straps at half the old pitch, and the top's IR drop with every slice at that power on a denser top grid); see Release 1.2 below.
-In the release 1.2 build (`make signoff` at 75b2c38 from an empty build folder in a clean clone) the slice gives SIGNOFF PASS at its line rate: 0.49% VDD and 0.78% VSS against its 1.0% share, setup +25.9 ps, hold +5.8 ps.
-In that build the top's static IR drop with every slice at the slice's line-rate power is 1.28% VDD and 1.43% VSS against its 2.0% share, and both levels sum to 1.77% and 2.21% against 3% (`make ir-sum`).
-The top's sign-off of that build is SIGNOFF FAIL on two checks, so release 1.2 is not signed off: `electrical`, 56 to 61 pins over the 320 ps slew limit at each corner, all loads of one 108-load net (`net10369`, driven by the repair buffer `load_slew10369`, a BUFx24, over 38 x 4 um of the channel between the slice rows; worst 443 ps), which the top's ECO, unlike the slice's, does not split; and `slack`, hold -3.3 ps in shift mode on one scan path (`u_register_file.pacer_rate[7]` to `u_core_config.cfg_readmit_interval[4]/SI`). The routing, DRC, LVS, power, IR and every other check passed. Of the project checks of that build, scan shift at both levels and the four-state reset passed, and flat timing failed on the same hold path (-3.3 ps at FF in both modes, the one endpoint `u_core_config.cfg_readmit_interval[4]`; setup +26.0 ps at SS, hold +4.3 ps at SS); the others had not run when these notes were written.
+The commits after it carry the changes of release 1.2 (spare cells at both levels, a route stage that repairs hold and slew before detailed routing, an ECO route that no longer stops with DRT-1231, a merged GDS that defines each cell once, the pull queue depth guard in the RTL, the slice's power and IR drop at one slice's line rate with its M5 straps at half the old pitch, the top's IR drop with every slice at that power on a denser top grid, and a top ECO that splits slow nets of many loads and pads the hold endpoints that the resizer leaves); see Release 1.2 below.
+The release 1.2 build is `make signoff` at 75b2c38 from an empty build folder in a clean clone, resumed in that folder at c0e39d8 from its content stamps once the top's ECO script had changed, so that the top's ECO and final stages, both sign-off runs and the project checks ran again on the same slice and the same routed top ([runs/rps_top/15_eco_split_and_hold.rst](runs/rps_top/15_eco_split_and_hold.rst)).
+In that build both levels give SIGNOFF PASS:
+the slice at its line rate with 0.49% VDD and 0.78% VSS of static IR drop against its 1.0% share, setup +25.9 ps at SS, hold +5.8 ps at FF, worst slew 295.3 ps;
+the top, with every slice at the slice's line-rate power, with 1.28% VDD and 1.43% VSS against its 2.0% share, setup +39.8 ps at SS (the output `pull_valid`; +146.4 ps between registers), hold +5.5 ps at FF, worst slew 315.4 ps against 320 ps.
+Both levels sum to 1.77% and 2.21% against 3% (`make ir-sum`), and flat timing across the hierarchy reads setup +26.0 ps at SS and hold +5.5 ps at FF.
+Of the project checks of that build, scan shift through every chain of both levels, the four-state reset, flat timing and its session that must fail, the SLVT share, both floorplans, the IR sum, the hand-off views, the array map, the spare map and the withdrawn shape passed. `spare-map-bad` failed: its bad top database removed the spares of the merge fence's group, which the spares have not joined since 7a5dd35, so it broke nothing and the map passed; with the case fixed at 2002e88 to remove the spares that stand in the fence, `make spare-map-bad` on the same build rejects all three bad databases.
+No build from an empty folder has been run at c0e39d8 or later: the layout of the slice, and of the top up to detailed routing, is that of 75b2c38, whose inputs to those stages are unchanged since, and the first of the top's three ECO sessions ran with the script at 0d90ba7 (the record gives why it stands).
 `make signoff` in a clean clone of 75b6a29 gives `rps_slice` SIGNOFF PASS and `rps_top` SIGNOFF PASS, and every project check passes: scan shift through every chain, four-state reset, flat timing in both modes at SS and FF, SLVT share, floorplan, outline and channels, IR sum, hand-off views, array map and the withdrawn shape; that slice was analysed at 8% of its line rate and the top with each slice at 11.34 mW.
 `signoff/pending` is empty.
-Hold at FF is thin (+5.8 ps in the slice, +5.1 ps at the top with the slices' views and +1.6 ps in flat timing at release 1.1), and the figures rest on the SRAM macros' typical-only timing views with a 10% derate, so timing and power figures are estimates.
+Hold at FF is thin (+5.8 ps in the slice, +5.5 ps at the top with the slices' views and in flat timing in the release 1.2 build), and the figures rest on the SRAM macros' typical-only timing views with a 10% derate, so timing and power figures are estimates.
 
 ## Targets and measured results
 
-The top's figures come from `make signoff` at commit 75b6a29 (release 1.1) in its clean clone. The slice's timing, power, IR drop, DRC, LVS and sign-off rows, the top's IR drop and the IR sum come from the release 1.2 build, `make signoff` at 75b2c38 from an empty build folder in a clean clone, whose top gave SIGNOFF FAIL. Other rows name their own commit.
+Rows that name c0e39d8 or 75b2c38 come from the release 1.2 build: `make signoff` at 75b2c38 from an empty build folder in a clean clone, resumed at c0e39d8 from its content stamps, which ran the top's ECO and final stages, both sign-off runs and the project checks again. Other rows name their own commit; 75b6a29 is release 1.1 in its clean clone.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| arrivals and pulls per 1000 cycles, sustained | 1000 | 1000 / 1000 | 75b6a29, signoff bench `test=workload` |
-| arrival-to-pull latency, no contention (`bench_latency_cycles`) | at most 13 cycles | 12 | 75b6a29, signoff bench `test=latency` |
+| arrivals and pulls per 1000 cycles, sustained | 1000 | 1000 / 1000 | c0e39d8, release 1.2 build, signoff bench `test=workload` |
+| arrival-to-pull latency, no contention (`bench_latency_cycles`) | at most 13 cycles | 12 | c0e39d8, release 1.2 build, signoff bench `test=latency` |
 | throughput at pull queue depths 16 and 40, with back-pressure | 1000, unchanged | 1000 at both; 32 and 56 arrivals before the stall (depth + 16) | 4540d5b, `make bench-depth` in CI |
-| mutants caught at the top, all modules / control | 26 of 30 / 14 of 20 | 27 / 19 | 75b6a29, signoff mutants |
-| mutants caught at the slice, all modules / control | 26 of 30 / 14 of 20 | 27 / 17 | 75b6a29, signoff mutants |
-| line and branch coverage, both levels | 90% | 100% / 100% | 75b6a29, signoff coverage |
-| withdrawn 256x128 shape in any netlist | none | none, the hand-off netlists included | 75b6a29, `make signoff` step withdrawn-shape |
+| mutants caught at the top, all modules / control | 26 of 30 / 14 of 20 | 27 / 19 | c0e39d8, release 1.2 build, signoff mutants |
+| mutants caught at the slice, all modules / control | 26 of 30 / 14 of 20 | 27 / 17 | c0e39d8, release 1.2 build, signoff mutants |
+| line and branch coverage, both levels | 90% | 100% / 100% | c0e39d8, release 1.2 build, signoff coverage |
+| withdrawn 256x128 shape in any netlist | none | none, the hand-off netlists included | c0e39d8, release 1.2 build, `make signoff` step withdrawn-shape |
 | slice outline at RTL freeze (`die_area_um2`) | 8,540 to 8,850 um2 | 8,717 um2 (99.0 x 88.0 um) | 2b0cfde, signoff goals |
 | slice instances | about 24,000 planned | 18,867 at synthesis (depth 40, the range's top) | d08897b, `make slice-synth` |
 | slice setup at SS / hold at FF, both modes | slack at least 0 | +25.9 ps / +5.8 ps | 75b2c38, `make signoff` at 75b2c38 from an empty build folder in a clean clone (slice sign-off; [record](runs/rps_slice/07_release_build_eco.rst)) |
@@ -37,20 +41,20 @@ The top's figures come from `make signoff` at commit 75b6a29 (release 1.1) in it
 | the top's load for each slice in its IR-drop analysis | the slice's line-rate power at every slice | the slice's own sign-off power, sign-off's default for a hardened block (no override) | 75b2c38, `signoff/rps_top.toml` |
 | slice DRC, LVS | clean | clean | 75b2c38, same run |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed; worst slew 295.3 ps against 320 ps) | 75b2c38, same run |
-| scan chains | at most about 2,200 flops | slice 2,136 and 2,135; top's own 1,922 and 1,923; all 18 flushed and shifted in simulation | 75b6a29, `make scan-shift` |
+| scan chains | at most about 2,200 flops | slice 2,173 and 2,172; top's own 1,952 and 1,953 (spare flops included); all 18 flushed and shifted in simulation | c0e39d8, release 1.2 build, `make scan-shift`, `make check-floorplan` |
 | top outline and channels (`die_area_um2` at most 95,000 um2) | near 2.2:1, at most 10 um | 452.8 x 205.7 um (2.20, 93,157 um2), 8.10 and 9.18 um | 75b6a29, `make check-floorplan`, signoff goals |
-| SLVT share | at most 25% | slice 10.5%, top 3.3% | 75b6a29, `make check-vt` |
+| SLVT share | at most 25% | slice 10.3%, top 3.0% | c0e39d8, release 1.2 build, `make check-vt` |
 | top instances | about 16,000 planned | 13,072 at synthesis | 788d87b, signoff size |
-| top global route overflow, router violations | 0 | 0, 0 (ECO rounds 0 after their route) | 788d87b, `make top-route`; 75b6a29, `make top-eco` |
-| top setup at SS / hold at FF and TT, both modes | slack at least 0 | +91.8 ps / +5.1 ps, +10.9 ps | 75b6a29, signoff slack |
-| top slew at SS / register clock slew at TT | 320 ps / 60 ps | 0 pins over, worst 311.1 ps / 24.3 ps | 75b6a29, signoff electrical, clocks |
-| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func +27.3 ps setup, +1.6 ps hold; shift +8.1 ps hold at SS, +1.6 ps at FF | 75b6a29, `make flat-timing` |
-| top mean clock arrival at SS, TT, FF | -- | 485, 370, 305 ps | 75b6a29, signoff clocks |
-| top static IR drop, VDD / VSS, every slice at its line-rate power | 2.0% | 1.28% / 1.43% (8.96 / 10.0 mV, at `u_slice_6`); the scratch estimate that chose the grid read 1.28% / 1.42% ([record](runs/rps_top/14_line_rate_grid.rst)) | 75b2c38, `signoff run signoff/rps_top.toml --record` in the release build (SIGNOFF FAIL on slack and electrical, see above) |
-| IR drop of both levels together, VDD / VSS | 3% | 1.77% / 2.21% (top 1.28% + slice 0.49%, top 1.43% + slice 0.78%), both drops with the slice at its line-rate power | 75b2c38, `make ir-sum` on the release build's two sign-off reports |
-| top power in its workload run (one arrival per cycle in all) | -- | 95.9 mW, 90.7 mW of it in the slices | 75b6a29, signoff power |
-| top DRC, LVS, routing | clean | clean (DRC in 194 of 966 windows) | 75b6a29, signoff drc, lvs, routing |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS | 75b6a29, `make signoff` in a clean clone |
+| top global route overflow, router violations | 0 | 0, 0 (each of the ECO's five rounds 0 after its route) | 75b2c38 and c0e39d8, release 1.2 build |
+| top setup at SS / hold at FF and TT, both modes | slack at least 0 | +39.8 ps (output `pull_valid`; +146.4 ps between registers) / +5.5 ps, +7.9 ps | c0e39d8, release 1.2 build, top sign-off ([record](runs/rps_top/15_eco_split_and_hold.rst)) |
+| top slew at each corner / register clock slew at TT | 320 ps / 60 ps | 0 pins over, worst 315.4 ps at SS / 26.5 ps | c0e39d8, same run |
+| flat timing across the hierarchy, both modes, SS and FF | slack at least 0 | func +26.0 ps setup at SS, +5.5 ps hold at FF; shift +10.7 ps hold at SS, +5.5 ps at FF | c0e39d8, `make flat-timing` in the release 1.2 build |
+| top mean clock arrival at SS, TT, FF | -- | 508, 384, 314 ps | c0e39d8, top sign-off, clocks |
+| top static IR drop, VDD / VSS, every slice at its line-rate power | 2.0% | 1.28% / 1.43% (8.96 / 10.0 mV, at `u_slice_6`); the scratch estimate that chose the grid read 1.28% / 1.42% ([record](runs/rps_top/14_line_rate_grid.rst)) | c0e39d8, top sign-off in the release 1.2 build (the same figures as its first top sign-off at 75b2c38) |
+| IR drop of both levels together, VDD / VSS | 3% | 1.77% / 2.21% (top 1.28% + slice 0.49%, top 1.43% + slice 0.78%), both drops with the slice at its line-rate power | c0e39d8, `make ir-sum` in the release 1.2 build |
+| top power: every slice at the slice's line-rate power, the top's own cells in its workload run | -- | 280.1 mW, 274.6 mW of it in the slices (an estimate, as the slice's) | c0e39d8, top sign-off, power |
+| top DRC, LVS, routing | clean | clean (DRC in 194 of 966 windows) | c0e39d8, top sign-off, drc, lvs, routing |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed) | c0e39d8, release 1.2 build |
 
 The run table and the record of each decisive run are in [runs/](runs/README.rst).
 
@@ -104,7 +108,7 @@ The doc/integration.rst notes describe each file.
 
 Release 1.2 keeps the RTL, limits and targets of release 1.1 and makes the block a base for metal-only changes.
 Each change below has landed and was run on its own level or stage.
-`make signoff` at 75b2c38 from an empty build folder in a clean clone, the release build, signed off the slice with all of them (SIGNOFF PASS); its top was routed with 0 violations and gave SIGNOFF FAIL on slew (one 108-load net) and on shift hold (-3.3 ps), with its IR drop within its share; the top's rows in the targets table but its IR drop and the IR sum are still those of release 1.1.
+`make signoff` at 75b2c38 from an empty build folder in a clean clone, the release build, signed off the slice with all of them (SIGNOFF PASS); its top was routed with 0 violations and gave SIGNOFF FAIL on slew (one 108-load net) and on shift hold (-3.3 ps), with its IR drop within its share. Resumed in the same folder at c0e39d8 with the top's new ECO stage, it signed off both levels (SIGNOFF PASS), and the targets table gives its figures.
 The slice's ECO stage was fixed three times in an earlier release build, started at 7ebca27 and resumed after each fix (eec059c, 0e09b1b, 7b12b38; [runs/rps_slice/07_release_build_eco.rst](runs/rps_slice/07_release_build_eco.rst)).
 
 | change | what was run | result |
@@ -121,6 +125,7 @@ The slice's ECO stage was fixed three times in an earlier release build, started
 | the top's tree puts delay ahead of the forwarded clock's port, which shift mode times against the registers' mean clock arrival (7ebca27) | the top built to global route at b2b7510 with release 1.2's other changes (spares, route stage), then again from its tree stage with the change | without it the route stage's judge stopped at shift hold -5.1 ps at FF; with it every corner and mode passed the judge (shift hold +9.9 ps, func hold +6.6 ps at FF, func setup +17.8 ps at SS, at global route); after detailed routing (0 violations) the extracted wires read setup -1.6 ps at SS and hold -9.4 ps at FF, and the ECO's three rounds (19 hold buffers at FF; 141 cells for setup and 157 slew pins at SS; 45 hold buffers in shift mode at FF) each routed clean in their first attempt and read, each after its own round, hold +5.5 ps (func) and +5.1 ps (shift) at FF and setup +7.1 ps at SS with no slew miss; final stage and sign-off not run on that build ([runs/rps_top/13_spares_route_stage.rst](runs/rps_top/13_spares_route_stage.rst)) |
 | the slice's ECO stage: resized cells are legalized (DPL-0033 after routing at 7ebca27); nets with more than 24 loads whose extracted slew lies above the repair's aim are split behind buffers; changed nets take the placement estimate instead of no wire (EST-0027); the repair aims 25% under the slew limit, and a second round of repair and routing runs on a miss ([runs/rps_slice/07_release_build_eco.rst](runs/rps_slice/07_release_build_eco.rst)) | the release build's ECO stage and slice sign-off at eec059c and 0e09b1b; 7b12b38 up to legalization on the routed slice | eec059c: 16 pins of one 86-load net over the slew limit at FF (329 ps); 0e09b1b: those clean, 11 pins of an 18-load net over at SS (328 ps), every other sign-off check passed (setup +15.8 ps, hold +5.9 ps, IR 0.49% / 0.78%); 7b12b38: round 1 split 9 nets and routed clean (setup +25.0 ps, hold +0.4 ps at FF), and left 25 pins of three 16-entry pull queue data nets over the limit (up to 345 ps at SS, 1.6 times their placement estimate); at 75b2c38 the second round repaired them and routed clean, and the slice signed off (setup +25.9 ps, hold +5.8 ps, worst slew 295.3 ps) |
 | the top's IR drop with every slice at the slice's line-rate power (no override of sign-off's default), on a grid with a second set of M8 straps over the slices, four 480 nm M8 straps within 3.2 um of each slice's middle, and M9 every 2.7 um by turns so that each bump's pad feeds three straps of its rail; `make top-bumps-check` in CI compares the sign-off configuration's source points with bumps.tcl ([runs/rps_top/14_line_rate_grid.rst](runs/rps_top/14_line_rate_grid.rst)) | a scratch IR analysis of ten grids on the top's grid database; the top's global and detailed route with the chosen grid on early slice views; CI at 1d91df4; the release build at 75b2c38 | 1.28% / 1.42% estimated against 3.94% / 3.76% for the release 1.2 grid; 0 overflow, 0 router violations; CI passed in 10 min 51 s; the release build's sign-off read 1.28% / 1.43% and the IR sum 1.77% / 2.21% |
+| the top's ECO stage splits every net of more than 24 loads whose extracted slew lies above 85% of the limit into groups behind BUFx4f cells, pads with a BUFx2 each endpoint that the extracted wires read under the 5 ps hold margin and that the resizer's hold repair left on the same net, and keeps a round that mends slew misses while setup and hold stay met ([runs/rps_top/15_eco_split_and_hold.rst](runs/rps_top/15_eco_split_and_hold.rst)) | the release build's ECO stage again from its routed top (first session at 0d90ba7, the other two at c0e39d8), then its final stage, both sign-off runs and the project checks at c0e39d8 | 11 nets split with 64 buffers and 23 endpoints padded; every round routed with 0 violations; top SIGNOFF PASS: setup +39.8 ps at SS, hold +5.5 ps at FF, 0 pins over the slew limit (worst 315.4 ps); flat timing setup +26.0 ps, hold +5.5 ps |
 
 ## Release 1.1
 
