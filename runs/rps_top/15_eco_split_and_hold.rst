@@ -26,7 +26,8 @@ Changes
 - the endpoints under the 5 ps hold margin are listed on the extracted wires at the start of the round; after the resizer's hold repair, each whose pin is still on the same net gets a BUFx2 ahead of it, unless its setup slack at the loaded corner is under 50 ps (none was); a port is left to the resizer (none was listed);
 - a round with fewer slew and capacitance misses stands while setup and hold stay at zero or more (or no lower than before, where they were negative); the old rule read hold under the 5 ps margin as lost timing.
 
-The last change came from the second attempt: its SS session's first round took the slew misses from 31 to 2 and setup from +37.0 to +45.9 ps and left hold at +4.0 ps, and the old rule dropped the round with all 31 misses.
+Four versions of the script led there, and the runs of the first three were stopped once a session showed a fault: bed103d padded after the resizer's repair and found nothing (above); c819a5d padded from the extracted list and stopped its first round with STA-2201 at an endpoint without a setup path, which dropped the round; 0d90ba7 treats such an endpoint as without setup to lose; c0e39d8 changes the round rule.
+The last change came from the run of 0d90ba7: its SS session's first round took the slew misses from 31 to 2 and setup from +37.0 to +45.9 ps and left hold at +4.0 ps, and the old rule dropped the round with all 31 misses.
 
 ECO run
 -------
